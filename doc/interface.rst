@@ -225,7 +225,8 @@ After either reset the decoder drops payload words until it sees a header, witho
 5.4 Ordering against events
 ---------------------------
 
-Command words cross into the core clock through a four-word FIFO. The effect of a command is ordered
+Command words cross into the core clock through a four-word FIFO. Its pointer round trip takes
+more than four ``cmd_clk`` cycles, so ``cmd_ready`` can fall now and then during a long burst. The effect of a command is ordered
 by time against events accepted more than 32 core cycles before or after its last word was accepted
 at the command port. Within that window the order is free.
 
@@ -295,8 +296,10 @@ Replay of a frame starts when all six beams of the frame have bands. It sends, i
    index.
 3. The status packet.
 
-The first packet of a frame is sent within 450 cycles of the close when ``dl_ready`` is high,
-counted from the edge that accepted the closing event at its lane port. The plan gives about 415.
+The first packet of a frame is sent within 450 cycles of the close when ``dl_ready`` is high. The
+count starts at the edge at which the closing event leaves the merge, or at which a pending close is
+applied, and ends at the edge that transfers the first packet. The merge rule of section 3.3 fixes
+that edge, so a reference model can count it from the port accepts. The plan gives about 415.
 
 8.3 Replay cut
 --------------

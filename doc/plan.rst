@@ -1,0 +1,706 @@
+========================
+Fecamp-TBS Design Plan
+========================
+
+Fecamp-TBS is the surface-finding telemetry band selector of the photon-counting laser altimeter
+receiver. One instance serves all six beams. It histograms the photon events of each beam over a
+frame of up to 200 shots, searches the histogram for bins whose counts stand out from the
+background, and sends only the frame's events that fall inside the resulting bands to the downlink.
+The block is one flat level in IHP SG13G2 with eight SRAM macros, closed at 115 MHz at the slow
+corner (1.08 V, 125 C). What is seen at the ports is defined in the Fecamp-TBS Interface
+Specification. This plan gives the units, clocks, budgets, memories, floorplan and power structure.
+
+1. Design and data flow
+=======================
+
+Events arrive on six valid/ready lanes, one per beam, and each lane enters its own skid FIFO. The
+merge takes one event a cycle from the lanes in round-robin order. It grants only lane heads of the
+oldest shot present, counted modulo 200 from the current shot, so the events of one shot stay
+together (Interface Specification, section 3). Events with a wrong beam field or a shot index of 200
+or more are dropped there and counted.
+
+The window unit subtracts the beam's window start from the time tag, drops events outside the
+window and bins the rest into 256 bins per beam. Each binned event is counted in the histogram bank
+of the open frame by read-modify-write, with same-word forwarding, and is stored as a 27-bit record
+in the event bank of the open frame. A frame closes at a shot-index wrap, at a close command, or at
+the frame timeout (Interface Specification, section 4).
+
+At a close the banks swap. The search unit reads the closed histogram bank four bins a cycle, forms
+the window sums over 1, 2, 4, 8 and 16 bins and compares each with its threshold, and clears the
+bank behind its reads. The band unit turns the flags and the guard into at most four bands per beam.
+The replay unit then reads the closed event bank in write order and hands the band packets, the
+event packets that fall inside a band, and a frame status packet to the downlink unit, which
+drives the 64-bit downlink port.
+
+Commands arrive on their own clock. They cross to the core clock through a four-word FIFO and are
+decoded into the staged configuration, from which the applied, frame and search copies are taken
+(Interface Specification, section 5).
+
+1.1 Units
+---------
+
+The units are listed in Table 1. Every unit is one module in a file of the same name, and SRAMs,
+clock gates and synchronizers sit behind the wrappers on the last line. The counts are estimates
+that the first synthesis corrects. The table adds up to 32,100 cells, of which about 1,470 are the
+tie cells on macro test and unused pins. Without ties and buffers, which is how the size check
+counts, the plan is about 30,600 logic cells, the specification's 31,000.
+
+.. table:: Table 1. Units and planned cell counts
+
+   ==================================  ====================================================  =======
+   Unit                                Function                                                Cells
+   ==================================  ====================================================  =======
+   ``tbs_lane_fifo`` x6                skid FIFO, ``FIFO_DEPTH`` 8, registered ``ev_ready``    4,000
+   ``tbs_merge``                       oldest-shot round robin, beam and shot checks             600
+   ``tbs_window``                      window offset and test, binning, beam totals,           2,000
+                                       frame open and close
+   ``tbs_hist``                        read-modify-write with forwarding, one datapath         3,500
+                                       per bank, search reads and clear
+   ``tbs_event_buf``                   27-bit records to the write bank, overflow count          800
+   ``tbs_search``, ``tbs_isqrt`` x5    thresholds, twenty sum-and-compare chains,              9,000
+                                       operand isolation
+   ``tbs_band``                        flags and guard into at most four bands per beam        2,500
+   ``tbs_replay``                      event bank reads, band test, packet build               2,000
+   ``tbs_downlink``                    packet arbiter, status queue, skid buffer,              1,500
+                                       output registers
+   ``tbs_cmd_cdc``                     command FIFO, Gray pointers, depth 4                      700
+   ``tbs_cmd_decode``, ``tbs_config``  command packets into the four configuration             3,500
+                                       copies
+   ``tbs_frame_ctrl``                  frame phase, bank selects, close hold,                    400
+                                       post-reset clear
+   wrappers                            ``tbs_hist_ram``, ``tbs_event_ram``,                    1,600
+                                       ``tbs_clock_gate`` (about 110 gates), ``tbs_sync``,
+                                       ``tbs_reset_sync``, tie cells for about 1,470
+                                       macro pins
+   total                                                                                      32,100
+   ==================================  ====================================================  =======
+
+The skid FIFO depth moves the size most, at about 500 cells per entry of depth. It also sets how
+long a surface return on all six beams at once can be absorbed. Each lane then fills at one event a
+cycle and drains at one in six. It gains 5/6 of an entry a cycle, and a FIFO of depth *D* lasts
+6\ *D*/5 cycles before its ``ev_ready`` falls. Over the accepted range this is 4.8 cycles at depth 4
+(about 2,000 cells of lane FIFOs), 9.6 cycles at the planned 8 (4,000 cells) and 14.4 cycles at 12
+(about 6,000 cells).
+
+1.2 Measured size
+-----------------
+
+The cell count of each unit from the first synthesis, and the ``FIFO_DEPTH`` chosen from it, are
+recorded in Table 2. The measured column is to be filled from the first synthesis run.
+
+.. table:: Table 2. Measured size (measured column to be filled from the first synthesis run)
+
+   ===============================  ==========  ==========
+   Unit                             Planned     Measured
+   ===============================  ==========  ==========
+   ``tbs_lane_fifo`` x6             4,000
+   ``tbs_merge``                    600
+   ``tbs_window``                   2,000
+   ``tbs_hist``                     3,500
+   ``tbs_event_buf``                800
+   ``tbs_search``, ``tbs_isqrt``    9,000
+   ``tbs_band``                     2,500
+   ``tbs_replay``                   2,000
+   ``tbs_downlink``                 1,500
+   ``tbs_cmd_cdc``                  700
+   ``tbs_cmd_decode``, config       3,500
+   ``tbs_frame_ctrl``               400
+   wrappers and ties                1,600
+   total                            32,100
+   logic cells, no buffers or ties  30,600
+   ``FIFO_DEPTH``                   8
+   ===============================  ==========  ==========
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The block has two unrelated clocks and two modes, given in Table 3. Setup uncertainty is 3% of each
+period and hold uncertainty is 50 ps. Every mode is timed at the slow, typical and fast corners with
+5% on-chip variation, early and late, on cells and nets.
+
+.. table:: Table 3. Clocks
+
+   ===========  ======  ===========  =========  ===================  ==================
+   Clock        Mode    Period (ns)  Frequency  Setup uncert. (ns)   Hold uncert. (ns)
+   ===========  ======  ===========  =========  ===================  ==================
+   ``clk``      func    8.695        115 MHz    0.261                0.050
+   ``cmd_clk``  func    20.0         50 MHz     0.600                0.050
+   ``clk``      shift   40.0         25 MHz     1.200                0.050
+   ``cmd_clk``  shift   40.0         25 MHz     1.200                0.050
+   ===========  ======  ===========  =========  ===================  ==================
+
+The period of ``clk`` is set by the 512-word macros, whose clock-to-data-out leaves about 1 ns of
+the cycle (section 3.1).
+
+2.2 Clock domain crossings and resets
+-------------------------------------
+
+The command FIFO is the only data crossing. It holds four words, written on ``cmd_clk`` and read on
+``clk``, with 3-bit Gray pointers passed through two-stage ``tbs_sync`` synchronizers. The pointer
+round trip is about 3.3 to 4.8 ``cmd_clk`` cycles, depending on the phase of the two clocks, and a
+long command burst therefore sees ``cmd_ready`` fall now and then. No deeper FIFO is planned,
+because configuration traffic is light.
+
+Each reset is asserted asynchronously and released through its own ``tbs_reset_sync``. A
+synchronized copy of each reset also resets the far side of the command FIFO, and the reset
+handshake keeps ``cmd_ready`` low while either side is in reset. The effect and minimum length of
+each reset are given in the Interface Specification, section 9.
+
+2.3 Clock gating
+----------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``tbs_clock_gate``, with the test enable on
+``scan_en``, in two levels. A branch gate at the top of each unit branch is enabled by a registered
+activity flag of that branch. Below it, leaf gates serve each FIFO entry (enabled by its write
+strobe), each pipeline stage (by the stage's event valid), each macro port clock (by the memory
+enable), and the counters, pointers and configuration registers (by their increment or write
+strobes). Table 4 lists the branches.
+
+.. table:: Table 4. Clock-gate branches
+
+   ==========================  ==============================================  ===================
+   Branch                      Registers                                       Branch enable
+   ==========================  ==============================================  ===================
+   ingest                      lane FIFOs, merge, window                       ``ev_valid`` OR
+                                                                               FIFO non-empty
+   histogram bank 0            bank 0 datapath and port clocks (channel A)     activity flag
+   histogram bank 1            bank 1 datapath and port clocks (channel B)     activity flag
+   event buffer                record writer, event macro write ports          activity flag
+   search and band             thresholds, sum chains, band unit               activity flag
+   replay and downlink         replay, arbiter, status queue, output stage     activity flag
+   command and configuration   decoder, configuration copies, FIFO read side   activity flag
+   ==========================  ==============================================  ===================
+
+About 110 gates are planned. At idle only the root, the seven branch gates, the activity-flag
+registers, the synchronizers and the forwarding-history valid bits are clocked. The history valid
+bits stay on the ungated root clock, so they age every cycle and can never carry a forwarded count
+into a frame that reuses the bank. These are about 30 flops of about 5,200, and more than 99% of
+the flops are behind a gate. Every enable comes straight from a register or from a short cone of the
+event valid, and each leaf gate is placed at the centroid of its registers.
+
+2.4 Clock tree
+--------------
+
+The ``clk`` root is at the south edge. A trunk runs up the centre column and branches west into
+the histogram channels and, through them, the west strip, and east into the event channels and the
+east strip. Each branch gate sits where its branch enters the region of its unit. The ``cmd_clk`` tree is small and stays
+in the south band with the command FIFO's write side. Sign-off holds the clock-pin slew to 150 ps at
+the typical corner, the fanout to 8, and the port registers to within 500 ps of the mean clock
+arrival.
+
+2.5 Scan
+--------
+
+Scan replaces every flop with ``sg13g2_sdfrbpq_1`` before the power grid is built, and eight chains
+are stitched by location after global placement. Chain 7 holds the ``cmd_clk`` flops (about 150)
+and chains 0 to 6 the ``clk`` flops (about 720 each). In shift mode both clocks run at 40 ns,
+``scan_en`` opens every clock gate, and ``test_mode`` routes ``rst_n`` and ``cmd_rst_n`` past their
+synchronizers. No chain ends on the first stage of a synchronizer.
+
+3. Timing budgets
+=================
+
+The figures in this section are read from the slow Liberty files of the kit
+(``sg13g2_stdcell_slow_1p08V_125C``, ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C``). Macro arcs are taken at a clock slew of
+0.107 ns, a data slew of 0.107 ns and a load of 10 fF. Flop arcs are taken at a clock slew of
+0.15 ns and a data slew of 0.08 ns, and gate delays at an input slew of 0.15 ns and 6 fF. The
+usable ``clk`` cycle is 8.695 - 0.261 = 8.434 ns.
+
+3.1 Macro read path
+-------------------
+
+Every macro data output feeds one capture register in the channel next to its pins. Table 5 gives
+the budget of that path for the histogram macro, whose read is the slower.
+
+.. table:: Table 5. Macro read budget at the slow corner
+
+   ================================================================  ==========
+   Item                                                              ns
+   ================================================================  ==========
+   usable cycle                                                      8.434
+   ``A_CLK`` to ``A_DOUT`` rising, 512x32 two-port, 10 fF            -6.620
+   late derate, 5% of 6.620                                          -0.331
+   ``sg13g2_sdfrbpq_1`` D setup (rising 0.314, falling 0.318)        -0.318
+   left for wire, skew and clock variation                           1.165
+   clock variation below the common point, 5% early and late         -0.06
+   on about 0.6 ns
+   skew between macro clock pin and capture register (plan)          -0.10
+   left for the wire (wire budget)                                   about 1.0
+   ================================================================  ==========
+
+The single-port 512x64 event macro gives 6.481 ns on the same arc, which makes its budget 0.15 ns
+larger. Every flop becomes an ``sg13g2_sdfrbpq_1`` at scan insertion, and the budgets use its setup of
+0.318 ns and clock-to-Q of 0.37 ns rather than the 0.189 ns and 0.33 ns of ``sg13g2_dfrbpq_1``.
+
+The wire budget is far more than a short wire needs. The output's delay rises by 2.2 ps per fF
+(6.620 ns at 10 fF, 6.673 ns at 34 fF), and a signal wire has about 0.17 fF and 2.1 ohm per um in
+the flow's wire model for the kit. A
+capture register 60 um from its pin loads the output with 10.4 fF of wire and 2.6 fF of D pin,
+which adds about 7 ps to the arc, and the wire's own delay is below 1 ps. The electrical limit of
+the output (64 fF maximum capacitance) would allow about 350 um. The 60 um rule therefore comes
+from the floorplan, not from delay. Each macro's capture registers take the half of the 120 um
+channel next to its own pins, and the output stays at the load at which its delay is quoted. What
+the 1.0 ns cannot hold is logic. No gate is placed between a data output and its capture
+register, because the select and increment of section 3.2 alone take about 2 ns.
+
+The macro inputs are far from critical for setup but need hold repair. Table 6 gives the input
+constraints of the two-port (2P) and single-port (1P) macros, the worse of rising and falling. The
+fast values are read from the fast Liberty files at 0.05 ns slews.
+
+.. table:: Table 6. Macro input constraints (ns)
+
+   ================  ==========  ==========  ==========  ==========  ==========  ==========
+   Pin               Setup 2P    Setup 1P    Hold 2P     Hold 1P     Hold 2P     Hold 1P
+                     slow        slow        slow        slow        fast        fast
+   ================  ==========  ==========  ==========  ==========  ==========  ==========
+   ``ADDR``          -0.597      -0.597      0.849       0.849       0.337       0.337
+   ``DIN``, ``BM``   -0.801      -0.767      0.976       0.990       0.367       0.381
+   ``WEN``           0.439       0.439       0.376       0.376       0.175       0.175
+   ``REN``           0.122       0.122       0.407       0.407       0.187       0.187
+   ``MEN``           0.447       0.447       0.376       0.376       0.177       0.177
+   ================  ==========  ==========  ==========  ==========  ==========  ==========
+
+A negative setup means that the pin may change after the clock edge. A driving flop has a clock-to-Q
+of 0.37 ns at the slow corner and 0.14 ns at the fast one, so a data input is up to 0.67 ns and
+0.29 ns short of hold, counting the 50 ps uncertainty. One or two ``sg13g2_dlygate4sd3_1`` cells
+(0.67 ns slow, 0.27 ns fast) on each of the about 900 functional macro inputs cover it, which gives
+the 1,000 to 1,800 delay cells that hold repair adds in the channels after the clock tree.
+
+3.2 Forwarding loop
+-------------------
+
+The histogram select stage compares the 10-bit word address of the event with the three newer writes
+still in flight, takes the newest match through a 4:1 forwarding mux, increments the selected 16-bit
+count with saturation and registers the result. The loop must close in one cycle, because a bin
+update must be visible to the next event for the same word. Table 7 gives its longest path,
+estimated from the slow Liberty at 6 fF per stage.
+
+.. table:: Table 7. Forwarding loop estimate at the slow corner
+
+   ==============================  =========================================  ==========
+   Stage                           Cells                                      ns
+   ==============================  =========================================  ==========
+   address register                ``sdfrbpq_1`` clock to Q                   0.37
+   10-bit compare                  ``xnor2_1``, ``nand4_1``, ``nor3_1``       0.69
+   newest match                    ``a21oi_1``                                0.18
+   select fanout to 32 bits        two ``buf_4`` (fanout limit 8)             0.38
+   4:1 forwarding mux              ``mux4_1``, select to output               0.41
+   half select                     ``mux2_1``                                 0.23
+   16-bit increment                ``nand4_1``, ``nor4_1``, ``xor2_1``        0.79
+   saturation                      ``or2_1``                                  0.22
+   word merge                      ``mux2_1``                                 0.23
+   cells                                                                      3.50
+   late derate, 5%                                                            0.18
+   wire allowance in the channel                                              0.30
+   result register setup           ``sdfrbpq_1``                              0.32
+   path                                                                       4.30
+   ==============================  =========================================  ==========
+
+The estimate leaves about 4.1 ns of the 8.434 ns cycle. The data loop itself (result register,
+mux data input, increment, result register) is shorter by about 1 ns.
+
+3.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers. Table 8 shows what each
+budget leaves inside the block, less the capture setup of 0.32 ns for inputs. The test ports have
+25% of the period outside the block, and ``scan_en`` meets a test-enable setup of 0.33 ns.
+
+.. table:: Table 8. Port budgets in the functional mode
+
+   ===================================  =======  ===========  ===========  ===========
+   Ports                                Clock    Usable (ns)  Outside      Inside (ns)
+   ===================================  =======  ===========  ===========  ===========
+   ``ev_valid``, ``ev_data`` in         clk      8.434        3.5          4.61
+   ``ev_ready`` out                     clk      8.434        3.5          4.93
+   ``dl_ready`` in                      clk      8.434        4.3          3.81
+   ``dl_valid``, ``dl_data`` out        clk      8.434        4.3          4.13
+   ``cmd_valid``, ``cmd_data`` in       cmd_clk  19.4         9.0          10.08
+   ``cmd_ready`` out                    cmd_clk  19.4         9.0          10.40
+   ``scan_en``, ``test_mode`` in        clk      8.434        2.174        5.93
+   ===================================  =======  ===========  ===========  ===========
+
+Every output comes straight from a register. An output path is a clock-to-Q of 0.37 ns and a
+port buffer (``buf_4`` into 30 fF, 0.22 ns) plus the wire to the edge. The ingest branch gate takes
+``ev_valid`` through its OR. Its clock arrives about 0.7 ns before the mean (an estimate), and the
+gate needs a setup of 0.17 ns, which leaves about 4.0 ns for the OR and the wire from the west edge.
+``scan_en`` reaches about 5,300 scan and test-enable pins through a buffer tree within its 5.93 ns.
+In shift mode every port has 25% of the 40 ns period outside the block.
+
+3.4 Band deadline
+-----------------
+
+The bands of a frame must be ready within 450 cycles of its close. Table 9 gives the planned
+latency.
+
+.. table:: Table 9. Band latency after a close
+
+   ===============================================  ==========
+   Phase                                            Cycles
+   ===============================================  ==========
+   drain and beam 0 thresholds                      about 20
+   search, 6 beams x 64 cycles                      384
+   band flush                                       about 10
+   total                                            about 415
+   ===============================================  ==========
+
+The budget starts when the close is applied at the merge output. The Interface Specification
+counts from the edge that accepted the closing event at its lane port, which in normal operation
+is one or two cycles earlier, because the FIFOs drain between shots thousands of cycles apart.
+
+A beam has 256 bins in 128 words, and a cycle reads one word from each macro of the bank, which is
+four bins, so a beam takes 64 cycles. The margin is about 35 cycles. It holds only because the five
+thresholds of a beam are computed in parallel by five ``tbs_isqrt`` units, one per width. A 20-bit
+radicand has a 10-bit root, found one bit a cycle, and a unit takes at most 12 cycles with its load
+and result registers. The thresholds of beam *b*\ +1 are computed while beam *b* is searched.
+
+3.5 Replay
+----------
+
+Replay starts when all six beams have bands, about 415 cycles after the close. It sends at most 24
+band packets, 2,048 event packets and one status packet, one a cycle while ``dl_ready`` is high, so
+a full frame takes 2,073 cycles and replay ends about 2,500 cycles after its close. The event bank
+of frame *N* becomes the write bank when frame *N*\ +1 closes. A frame *N*\ +1 shorter than about
+2,500 cycles cuts the replay of *N*, and a downlink stall lengthens it. A frame of 200 shots spans
+thousands of cycles a shot, and the cut is seen only with short test frames or long stalls. The cut
+is defined in the Interface Specification, section 8.3.
+
+4. Memories
+===========
+
+4.1 Memory map
+--------------
+
+Bank *b* of each kind is the macro pair 2\ *b* and 2\ *b*\ +1, and the banks alternate by frame.
+Table 10 gives the map.
+
+.. table:: Table 10. Memory map
+
+   =====================  ===============================  ===================================================
+   Instance               Macro                            Use
+   =====================  ===============================  ===================================================
+   ``u_hist_ram[0..3]``   RM_IHPSG13_2P_512x32_c2_bm_bist  word w = beam*128 + bin[7:1], 768 words a frame,
+                                                           macro 2b + w[0], address w[9:1], even bin in
+                                                           bits 15:0, 16-bit saturating counts
+   ``u_event_ram[0..3]``  RM_IHPSG13_1P_512x64_c2_bm_bist  record n, 2,048 a frame, in word n[10:1] half n[0],
+                                                           macro 2b + n[10], address n[9:1],
+                                                           record = {beam, shot, offset[15:0]}, 27 bits
+   =====================  ===============================  ===================================================
+
+A histogram macro holds 384 of its 512 words in use (six beams of 64 words). An event macro holds
+1,024 records in all of its 512 words.
+
+4.2 Macros
+----------
+
+The macro data in Table 11 is read from the kit's LEF and slow Liberty files.
+
+.. table:: Table 11. Macros
+
+   ==================================  ================  ============  ==========  ========
+   Macro                               Size (um)         Area (um2)    Clock to    Count
+                                                                       data (ns)
+   ==================================  ================  ============  ==========  ========
+   RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   150,650       6.620       4
+   RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   150,102       6.481       4
+   total                                                 1,203,010                 8
+   ==================================  ================  ============  ==========  ========
+
+Every signal pin of both macros, both ports of the two-port macro included, lies on Metal2 along the
+bottom edge of the LEF. The address and control pins sit near the middle of the edge (x 307 to
+378 um on the two-port macro, 376 to 409 um on the single-port one), and the data, mask and BIST
+pins spread over its width. The supply pins are vertical Metal4 stripes over the full height
+(``VDD``, ``VSS``, and ``VDDARRAY`` over the array), and the macro obstructs Metal1 to Metal4. In R0
+the pins face south, and in MX north.
+
+``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST pins are tied off, which with the unused write
+pins of the read port makes about 1,470 tie inputs. Both histogram banks are cleared after ``rst_n``
+is released. Each histogram macro writes zero to its 384 words in use on port B, all four in
+parallel at one word a cycle, so the clear takes 384 cycles and ``ev_ready`` stays low until it has
+finished. After each search the
+closed bank is cleared one cycle behind the search reads.
+
+5. Floorplan
+============
+
+5.1 Core size
+-------------
+
+Utilization is the instance area over the core area without the 200 x 200 um keep-out. The
+standard-cell area is estimated in Table 12 from about 31,000 logic cells with areas from the slow
+Liberty, using a typical datapath mix for the combinational cells, plus allowances for the tie,
+hold and repair cells that the cell count leaves out. The mix is about one third
+two-input NAND, NOR and inverters (5.4 to 7.3 um2), one quarter AOI and OAI gates (9.1 to
+10.9 um2), one sixth XOR and XNOR (14.5 um2), and the rest multiplexers, AND and OR gates and
+buffers (9.1 to 38.1 um2), which averages 11.0 um2.
+
+.. table:: Table 12. Standard-cell area estimate
+
+   ===========================  =======  ==========================  ===========  ==========
+   Group                        Cells    Cell                        Each (um2)   Area (um2)
+   ===========================  =======  ==========================  ===========  ==========
+   scan flops                   5,200    ``sg13g2_sdfrbpq_1``        63.50        330,221
+   clock gates                  110      ``sg13g2_slgcp_1``          30.84        3,393
+   combinational                25,690   datapath mix                11.0         282,590
+   logic cells                  31,000   average                     19.9         616,204
+   tie cells                    1,470    ``sg13g2_tielo``, tiehi     7.26         10,669
+   hold repair                  1,800    ``sg13g2_dlygate4sd3_1``    16.33        29,393
+   timing repair buffers        3,000    ``sg13g2_buf_2`` to buf_8   about 12     36,000
+   standard cells                                                                 692,266
+   ===========================  =======  ==========================  ===========  ==========
+
+With the macros the instances cover 1,203,010 + 692,266 = 1,895,276 um2. At 52% this needs
+1,895,276 / 0.52 = 3,644,762 um2 outside the keep-out, or 3,684,762 um2 with it, which at 1.6:1 is
+2,428 x 1,518 um. The macro columns and logic strips of section 5.2 fill a width of 2,460 um, and the
+first core is 2,460 x 1,540 um (1.60:1), 3,748,400 um2 without the keep-out. On this estimate its
+utilization is 50.6%. It reaches 52% at 746,158 um2 of standard cells, which is 24.1 um2 for each
+planned logic cell. The outline is re-derived from the measured cell area at RTL freeze.
+
+5.2 Regions
+-----------
+
+Table 13 gives the first placement, with x from the west core edge. Both macro columns are stacked
+from the north edge down.
+
+.. table:: Table 13. Floorplan regions
+
+   =================  =================  ===================================================
+   Region             x (um)             Contents
+   =================  =================  ===================================================
+   west strip         0 to 240           lane FIFOs in pin order (lane 0 north), merge,
+                                         window
+   histogram column   260 to 945.5       H0 (R0, pins south), channel A, H1 (MX, pins
+                                         north), H2 (R0) back to back with H1, channel B,
+                                         H3 (MX)
+   centre column      965.5 to 1,360     search unit between the histogram channel mouths,
+                                         band unit, frame control, event writer
+   event column       1,380 to 2,164.5   E0 (R0), channel C, E1 (MX), E2 (R0), channel D,
+                                         E3 (MX)
+   east strip         2,184.5 to 2,460   replay filter, downlink arbiter and output
+                                         registers, below the keep-out
+   south band         below the columns  command FIFO, decoder and configuration, clock and
+                                         reset entry
+   keep-out           2,260 to 2,460     north-east corner, y 1,340 to 1,540, no cells, no
+                                         signal or supply wires
+   =================  =================  ===================================================
+
+Hn is ``u_hist_ram[n]`` and En is ``u_event_ram[n]``. The two macros of each bank face one channel.
+Every macro keeps a 20 um halo on its non-channel edges. The widths check as follows.
+
+* Histogram column: 685.5 um for a 685.49 um macro, with 20 um halos to the west strip (240 to 260)
+  and to the centre column (945.5 to 965.5).
+* Event column: 784.5 um for a 784.48 um macro, with halos from 1,360 to 1,380 and from 2,164.5 to
+  2,184.5. The keep-out starts at x = 2,260, clear of the column and its halo.
+* Width: 240 + 20 + 685.5 + 20 + 394.5 + 20 + 784.5 + 20 + 275.5 = 2,460 um.
+
+Table 14 checks the column heights against the core height of 1,540 um. The two back-to-back macros
+of each column are 40 um apart, one halo each.
+
+.. table:: Table 14. Column height check (um)
+
+   =========================  =============  =============
+   Item                       Histogram      Event
+   =========================  =============  =============
+   four macros                879.08         765.36
+   two channels               240.00         240.00
+   column                     1,119.08       1,005.36
+   north and south halos      40.00          40.00
+   back-to-back gap           40.00          40.00
+   total                      1,199.08       1,085.36
+   left for the south band    340.92         454.64
+   =========================  =============  =============
+
+Table 15 gives the macro origins that follow, before snapping to the placement grid.
+
+.. table:: Table 15. Macro placement
+
+   ========  ==================  ===========  ==========  ===========  ==============
+   Macro     Instance            x (um)       y (um)      Orient.      Pins face
+   ========  ==================  ===========  ==========  ===========  ==============
+   H0        ``u_hist_ram[0]``   260.00       1,300.23    R0           channel A
+   H1        ``u_hist_ram[1]``   260.00       960.46      MX           channel A
+   H2        ``u_hist_ram[2]``   260.00       700.69      R0           channel B
+   H3        ``u_hist_ram[3]``   260.00       360.92      MX           channel B
+   E0        ``u_event_ram[0]``  1,380.00     1,328.66    R0           channel C
+   E1        ``u_event_ram[1]``  1,380.00     1,017.32    MX           channel C
+   E2        ``u_event_ram[2]``  1,380.00     785.98      R0           channel D
+   E3        ``u_event_ram[3]``  1,380.00     474.64      MX           channel D
+   ========  ==================  ===========  ==========  ===========  ==============
+
+5.3 Channels
+------------
+
+Each channel is 120 um, about 31 rows of 3.78 um, and holds its bank's read-modify-write datapath
+or record writer, the capture registers of both macros and the hold-repair cells of their inputs.
+The width is two capture zones of 60 um, one for the macro on each side. The search unit takes
+either histogram bank through one register stage at the channel mouths on the centre column. The
+event channels open west to the event writer and east to the replay unit. Table 16 compares the
+planned cells of each region with its area, at 19.9 um2 a logic cell and 16.33 um2 a delay cell.
+
+.. table:: Table 16. Region fill estimate
+
+   ======================  ============  ================================  ===========  ========
+   Region                  Area (um2)    Cells                             Cells (um2)  Fill
+   ======================  ============  ================================  ===========  ========
+   west strip              369,600       6,600                             131,340      36%
+   channel A or B          82,260        1,750 and 450 delay cells         42,174       51%
+   channel C or D          94,140        400, 128 capture, 450 delay       23,437       25%
+   centre column           607,530       11,900                            236,810      39%
+   east strip              369,170       3,500                             69,650       19%
+   south band              590,366       4,200                             83,580       14%
+   ======================  ============  ================================  ===========  ========
+
+The histogram channels are the densest regions. They also carry the escape routing of each
+two-port macro's 120 functional pins and the tie cells of its 224 unused pins.
+
+5.4 Pins
+--------
+
+Pins follow the data flow, as Table 17 gives. Pins on the west and east edges are on Metal3 and
+those on the south edge on Metal2.
+
+.. table:: Table 17. Pin sides
+
+   =====  ===========================================================  ====  =========
+   Edge   Ports                                                        Pins  Edge (um)
+   =====  ===========================================================  ====  =========
+   west   ``ev_valid``, ``ev_ready``, ``ev_data`` in lane order         204      1,540
+   east   ``dl_valid``, ``dl_ready``, ``dl_data``, below the keep-out    66      1,340
+   south  command ports, ``clk``, ``rst_n``, ``scan_en``,                56      2,460
+          ``test_mode``, ``scan_in``, ``scan_out``
+   =====  ===========================================================  ====  =========
+
+5.5 Layers and power grid
+-------------------------
+
+Table 18 gives the use of each layer.
+
+.. table:: Table 18. Layers
+
+   ==============  ===========  ========================================================
+   Layer           Direction    Use
+   ==============  ===========  ========================================================
+   Metal1          horizontal   followpins, local signals
+   Metal2          vertical     signals, south pins, macro pins
+   Metal3          horizontal   signals, west and east pins
+   Metal4          vertical     signals, macro supply stripes
+   Metal5          horizontal   signals, horizontal supply straps
+   TopMetal1       vertical     vertical supply straps, which are the block supply pins
+   TopMetal2       horizontal   nothing drawn, left to the chip
+   ==============  ===========  ========================================================
+
+The Metal5 straps cross the macros' Metal4 supply stripes and connect to them. ``VDDARRAY`` joins
+``VDD``. Because the macros obstruct Metal1 to Metal4, Metal5 is the only signal layer over a macro
+column, so the Metal5 strap pitch must leave most of its tracks free there. No strap or wire enters
+the keep-out. The kit's TopMetal2 spacing rule (TM2.bR, 5 um between wide parallel lines) does not
+apply, because nothing is drawn on TopMetal2. Static IR drop must stay within 2% on each rail.
+
+6. Power
+========
+
+Table 19 gives the power targets and the plan's own budgets. All ratios are of standard-cell power
+and are measured in the same run.
+
+.. table:: Table 19. Power targets
+
+   ===================================================  ==============  ==========
+   Target                                               Specification   Plan
+   ===================================================  ==============  ==========
+   idle (clocks running, no events, no search)          at most 15%     10%
+   partial load (two beams, one event per 8 cycles)     at most 40%     same
+   flops behind clock gates                             at least 90%    98%
+   search adders, comparators and threshold multiplier  held still      held still
+   outside a search
+   ===================================================  ==============  ==========
+
+The two levels of gating follow from finding R9 of the Fecamp-TBS Design Review. With leaf gates
+only and 10% of the about 5,200 flops ungated, idle costs about 22 pJ a cycle at the typical corner
+against about 52 pJ at full load, which is 42%. Partial load comes to about 50%. Even with every
+flop gated, a flat tree of about 110 leaf gates that toggles at idle gives about 17%. A scan flop's
+clock pin costs about 26 fJ a cycle at the typical corner (0.022 pJ internal and 2.9 fF at 1.2 V),
+so the 520 ungated flops alone take 13.5 pJ of the 22 pJ, and the tree that reaches them takes the
+rest. With branch gates the whole tree below each branch stops at idle.
+
+Operand isolation holds the input registers of the search unit's adders, comparators and threshold
+multiplier at constant values outside a search, and their cones do not toggle.
+
+Power is measured with report_power on the idle, partial and full activity of the matching
+testbench runs, first after placement and then on the routed design with extracted parasitics,
+where the power script (``scripts/power``) runs all three workloads in one run. Full load is the
+sustained workload.
+
+7. Verification
+===============
+
+The specification and a SystemVerilog transaction model come before the RTL. The testbench is
+written from the specification, apart from the RTL, and compares flags, bands and packets with the
+model bit for bit. The model derives the merge order from the
+accept cycles that it sees at the ports, so the comparison holds in overflowing frames too. Table 20
+lists the bench runs.
+
+.. table:: Table 20. Bench runs
+
+   ===============  ==========================================================================
+   Run              Content
+   ===============  ==========================================================================
+   ``sustained``    one event a cycle in aggregate over six beams, prints ``FIGURE
+                    events_per_cycle`` and ``FIGURE band_latency_cycles``, full-load activity
+   ``idle``         clocks running with no events and no search, idle activity, frame timeout
+   ``partial``      two beams, one event per eight cycles, partial-load activity
+   ``random``       random traffic, commands and stalls, directed cases ``shot_interleave``
+                    and ``five_bands``
+   ``resets``       each reset alone in mid-traffic and with the other, at its minimum length,
+                    from a random start state, in each cycle of a command FIFO transfer, and
+                    an access in the first cycle after each reset ends
+   ``overflow``     event buffer overflow with at least two active beams
+   ``stall``        downlink stall across a frame close
+   ``saturation``   saturating bin counts, beam totals and *m*
+   ``lane_enable``  a lane enabled and disabled across a frame boundary
+   ``apply_open``   a window update whose apply lands on each side of a frame open
+   ``bank_reuse``   the first event of frame *N*\ +2 on the word of frame *N*'s last write
+   ``close_hold``   close commands after a wrap, during the post-reset clear and at frame end
+   ``cmd_reset``    each reset inside a multi-word command packet, an unknown type, a packet
+                    cut short by a new header
+   ===============  ==========================================================================
+
+Every run with a close prints ``FIGURE band_latency_cycles``. The goals are at least 1.0 events a
+cycle and at most 450 cycles of band latency over all runs. The Fecamp-TBS Design Review names the
+run that covers each of its findings.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for the one level
+``tbs``. It covers the bench on RTL and netlists, coverage and mutants, equivalence, crossings,
+timing in both modes at the slow and fast corners, the layout, power, IR drop, DRC and LVS. The
+block is one flat level, and its timing is already flat. The project's own scripts cover the rest,
+as Table 21 lists.
+
+.. table:: Table 21. Project checks
+
+   ================================  ===================================================  ==================
+   Check                             Holds                                                Runs in
+   ================================  ===================================================  ==================
+   scan shift simulation             a pattern shifts through every chain                 make signoff
+   four-state simulation (Icarus)    no control output is unknown after reset             make signoff
+   power ratios                      idle and partial load against full load              make signoff
+   clock-gating fraction             share of flops behind a gate                         make signoff
+   operand isolation                 no toggles in the isolated cones outside a search    make signoff
+   clock skew and insertion delay    per clock and mode, from the built tree              make signoff
+   utilization                       instance area over core area without the keep-out    CI, make signoff
+   keep-out                          no cell, and after routing no wire, inside it        CI, make signoff
+   floorplan                         halos, pin sides, macro orientation, chains, layers  CI, make signoff
+   TopMetal2                         nothing drawn on it                                  make signoff
+   ================================  ===================================================  ==================
+
+CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on the placed database,
+and the flow through global placement. ``make signoff`` rebuilds the block from a clean checkout to
+GDS and runs the command and the checks above. Until the design is signed off, each miss stands in
+``signoff/pending`` with its figure.
+
+8. RTL freeze
+=============
+
+The freeze commit, the measured standard-cell area after routing, and the core and die outline
+derived from it are recorded here at RTL freeze, when the outline joins the specification's limits.
