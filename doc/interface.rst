@@ -220,7 +220,9 @@ frame close reports and clears.
 * A header that arrives before the previous packet's payload is complete. The previous packet is
   dropped and the new header starts a packet.
 
-After either reset the decoder drops payload words until it sees a header, without counting them.
+Payload words outside a packet are dropped without a count, as are the words that follow either
+reset until the next header. A header that cuts a packet short and is itself in error counts two
+errors. An error decoded in the cycle of a frame close counts toward the next frame.
 
 5.4 Ordering against events
 ---------------------------
