@@ -35,7 +35,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=resets", "+test=overflow", "+test=frames", "+test=cmd", "+test=stall",
+                 "+test=saturation"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tbs_model.sv",

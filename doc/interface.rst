@@ -125,16 +125,18 @@ bank and event bank *k* mod 2.
 -----------------
 
 An open frame is closed as by a close command when no legal event has left the merge for
-``timeout`` x 256 cycles, where ``timeout`` is the field of the frame copy. A timeout of 0 disables
-it. The count restarts at each legal event that leaves the merge and stops while no frame is open.
+``timeout`` x 256 cycles, where ``timeout`` is the field of the frame copy. If the last legal event
+left the merge in cycle *g* and none follows, the close is pending from cycle *g* + 256 x ``timeout``
++ 1. A timeout of 0 disables it. The count restarts at each legal event that leaves the merge and stops while no frame is open.
 This closes a frame whose events stop and later resume at a higher shot index, which no wrap would
 detect.
 
 4.3 Close hold
 --------------
 
-A close of any kind is applied only when at least 448 cycles have passed since the previous close was
-applied, and never during the post-reset clear. If the granted head would close a frame while the
+A close that closes a frame in cycle *c* holds the next close until cycle *c+448*, the earliest cycle
+in which it can be applied. A close command with no frame open does not start the hold. No close is
+applied during the post-reset clear. If the granted head would close a frame while the
 hold is active, no lane is granted in that cycle and the last granted lane is unchanged. At 200 shots
 a frame the hold never binds.
 
