@@ -1,0 +1,208 @@
+=============================
+Fecamp-TBS Project Checks
+=============================
+
+The sign-off command checks the function, timing, layout and power of Fecamp-TBS, but it does not
+shift the scan chains, compare the idle and partial-load power with full load, count the flops
+behind clock gates or look at the operand isolation of the search unit. The project's own checks
+below cover those targets and the reset behaviour of the control outputs. Each is a Python script
+under ``scripts/`` with a target in ``scripts/checks.mk``, is run from the repository root, writes
+only under ``build/checks/`` and uses at most two threads. A check fails on a missing input, a
+crash, a time-out or an output line that it cannot read, as well as on a missed target.
+
+1. Inputs
+=========
+
+The checks read the flow's results and the constraints. Table 1 lists the make variables and
+their defaults, which point at the ``base`` variant of the flow.
+
+.. table:: Table 1. Inputs
+
+   =================  =============================================  ==============================
+   Variable           Default                                        Read by
+   =================  =============================================  ==============================
+   ``ODB``            ``3_place.odb``, later ``6_final.odb``         gating, power, isolation
+   ``NETLIST``        written from ``ODB`` when empty                gating, power, isolation
+   ``SDC``            ``constraints/tbs.sdc``                        power
+   ``SPEF``           empty, so parasitics are estimated from        power
+                      placement
+   ``SYNTH_NETLIST``  ``1_2_yosys.v``                                comparison, four-state check
+   ``FINAL_NETLIST``  ``6_final.v``                                  scan shift
+   ``SCAN_CHAINS``    ``scan_chains.txt``                            scan shift
+   =================  =============================================  ==============================
+
+``make check-netlist`` synthesizes a flat netlist of the current RTL into
+``build/checks/quick/tbs_synth.v`` with the slow Liberty, for use before the flow has run.
+
+2. Simulation models
+====================
+
+2.1 Standard cells
+------------------
+
+Verilator does not simulate the kit's UDP-based cell models correctly (a plain
+``sg13g2_dfrbpq_1`` never captures). ``scripts/cell_models.py`` therefore generates
+``build/checks/cells.v`` from ``sg13g2_stdcell_typ_1p20V_25C.lib``. Combinational cells and
+three-state buffers are written from their ``function`` and ``three_state`` strings, flops from
+their ``ff`` groups with clear, preset and the clear-preset values, and latches from their
+``latch`` groups. The two clock gates (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``) exist in Liberty
+only as state tables. Their models are written out in the script, which stops if the state table
+in the Liberty file no longer reads as expected.
+
+With ``--self-test`` the script simulates 20 cells in Verilator and compares every output with
+the Liberty semantics evaluated in Python. Combinational cells get every input vector, and
+sequential cells 400 random steps in which clocks and enables never change together with data.
+The test passes when no output differs.
+
+Note that the flop models take an asynchronous clear or preset on its edge. A clear that is
+already low at time 0 acts only at the first clock edge, because a two-state simulator sees no
+edge there.
+
+2.2 Memories
+------------
+
+The macros use the kit's behavioural models (``RM_IHPSG13_2P_512x32_c2_bm_bist.v``,
+``RM_IHPSG13_1P_512x64_c2_bm_bist.v`` and their ``*_core_behavioral_*`` files), compiled with
+``FUNCTIONAL`` defined.
+
+2.3 Netlist comparison
+----------------------
+
+``scripts/gate_compare.py`` builds the RTL and a netlist with the generated models into one
+Verilator binary (``scripts/gate_compare_tb.sv``) and drives both with the same random traffic for
+12,000 cycles. Events on all six lanes, random ``dl_ready`` and random command words are applied.
+The resets are first released for eight cycles and then asserted, because the reset synchronizers
+start low in a two-state simulator and the RTL's asynchronous resets need a falling edge.
+``ev_ready``, ``dl_valid``, ``cmd_ready`` and ``dl_data`` (while ``dl_valid`` is high) must be
+equal in every cycle, and at least 20 packets must leave the design. A netlist of older RTL
+fails this comparison.
+
+3. Checks
+=========
+
+Table 2 gives what each check measures and its pass criterion.
+
+.. table:: Table 2. Checks
+
+   =====================  ===============================  =========================================
+   Target                 Measures                         Passes when
+   =====================  ===============================  =========================================
+   ``check-cells``        generated models against         no output differs
+                          Liberty
+   ``check-compare``      netlist with the models against  no output differs, at least 20 packets
+                          the RTL
+   ``check-gating``       flops whose clock passes a       at least 90% gated, every clock traced
+                          clock gate                       to a port
+   ``check-scan``         length and order of every chain  every chain equals the stitching record
+   ``check-xcheck``       unknown control outputs after    none, and a status packet was seen
+                          reset
+   ``check-power``        standard-cell power at idle,     idle at most 15% and partial load at
+                          partial and full load            most 40% of full load
+   ``check-isolation``    toggles of the search datapath   none in either window
+                          outside a search
+   ``checks``             all of the above
+   =====================  ===============================  =========================================
+
+3.1 Clock gating
+----------------
+
+``scripts/gating.py`` reads a netlist, or writes one from a database, and traces the clock pin of
+every flop back to a port. Buffers and inverters are passed, and every ``sg13g2_slgcp_1`` or
+``sg13g2_lgcp_1`` output on the way is counted. A flop is gated when at least one clock gate lies
+on its path. Any other cell on a clock path fails the check. The script prints the count by unit
+(the first part of the register name) and by clock root, and lists the ungated flops. The plan's
+98% is printed beside the specification's 90%, which decides the result.
+
+3.2 Scan shift
+--------------
+
+``scripts/scan_shift.py`` reads the chain record that ``flow/scan_stitch.tcl`` writes after global
+placement (``scan_chains.txt``, one line per register with its chain and name, in shift order) and
+simulates the stitched netlist with ``scan_en`` and ``test_mode`` high, both clocks at 40 ns and
+both resets released. Chain 7 holds the ``cmd_clk`` registers. Each load shifts the longest
+chain plus 96 cycles into all eight ``scan_in`` pins at once. The first load is a random bit string
+per chain, and the chain length is found as the shift delay at which ``scan_out`` repeats it. The
+next loads place the binary position number of each register, one bit per load, so that every
+register must hold a code that no other position has. After each load the state of every
+recorded register is read, and one register out of place, missing or added fails its chain.
+
+3.3 Four-state check
+--------------------
+
+``scripts/xcheck.py`` simulates the synthesized netlist in Icarus (``iverilog -g2012``) with the
+kit's own cell models and ``scripts/xcheck_tb.sv``, so every register and memory word starts
+unknown. The synthesized netlist has no clock tree, but its clock gates still delay the gated
+clocks by a few simulation steps. Every kit flop is therefore put behind a wrapper that delays Q
+by 0.1 ns, to avoid a register behind a gate seeing data that changed on the same edge. Both
+resets are asserted together for 200 ns and released. Two frames are then sent on lanes 0 and 1,
+the second closed by a command, and each reset is pulsed alone afterwards. From the first
+assertion on, ``ev_ready`` and ``dl_valid`` are checked at every falling edge of ``clk``,
+``cmd_ready`` at every falling edge of ``cmd_clk``, and ``dl_data`` whenever ``dl_valid`` is high.
+None may be unknown, and at least one status packet must be seen.
+
+3.4 Power
+---------
+
+``scripts/power.py`` runs the bench's ``idle``, ``partial`` and ``workload`` runs on the netlist in
+Verilator, with ``+period_ns=8.695``. The bench writes no files, so ``scripts/power_dump.sv``
+instantiates ``tbs_tb`` and opens the SAIF dump. A first pass of each run reads the window that the
+bench prints (``idle_start_ns`` to ``idle_end_ns``, ``partial_start_ns`` to ``partial_end_ns``,
+``workload_start_ns`` to ``workload_end_ns``) and its verdict. A second pass dumps the activity of
+``dut`` over that window only. Verilator counts toggles from the start of the dump, but T0, T1 and
+the duration from time 0, so the script rewrites the SAIF with the window as its duration.
+
+``scripts/power.tcl`` then reads the database, the typical Liberty of the cells and macros, the
+SDC in ``func`` mode and the SPEF, or estimates parasitics from placement when no SPEF is given,
+and runs ``report_power`` once for each activity in the same session. Standard-cell power is the
+sum of the Sequential, Combinational and Clock groups: internal, switching and leakage power of
+every standard cell, with the switching power of the nets that the cells drive. The Macro group
+(the eight SRAMs and the nets that their outputs drive) is shown apart and not counted. Nets
+driven by input ports belong to no cell and are not counted either.
+
+The check fails when idle exceeds 15% or partial load 40% of full load, when a run does not end
+with ``BENCH PASS`` on the netlist, or when less than 95% of the pins have activity. The plan's
+idle budget of 10% is printed with its verdict but does not decide the result.
+
+3.5 Operand isolation
+---------------------
+
+``scripts/isolation.py`` takes every flop whose name begins with ``u_search.`` (the threshold,
+root, product, count and sum registers and their control) and every net whose whole fan-in,
+through combinational cells, is those registers. These nets are the adders, comparators,
+``tbs_isqrt`` stages and threshold multiplier of the search unit. Nets that also depend on
+other units, such as the capture of ``search_rd_data``, are left out. Their toggles are counted
+in two windows of the netlist simulation above.
+
+* Idle: the bench's idle window.
+* Accumulate: from ``workload_start_ns`` to 460 cycles before the first downlink packet. A frame's
+  first packet leaves within 450 cycles of its close, so no search runs in this window while
+  events arrive at full rate.
+
+The check passes when no such net toggles in either window and 99% of them are found in the
+dump. Both windows must be at least 256 cycles long.
+
+4. Failure on a bad input
+=========================
+
+Each check was seen to fail once on a spoiled input. Table 3 lists the make targets that repeat
+this. A target succeeds only when its check fails with the expected line.
+
+.. table:: Table 3. Failure targets
+
+   =======================  =================================================  ======================
+   Target                   Spoiled input                                      Expected failure
+   =======================  =================================================  ======================
+   ``check-cells-bad``      ``sg13g2_dfrbpq_1`` model with Q inverted          ``FAIL
+                                                                               sg13g2_dfrbpq_1``
+   ``check-compare-bad``    ``sg13g2_a21oi_1`` model with its output inverted  output differences
+   ``check-gating-bad``     every clock gate of the netlist turned into a      0.0% gated
+                            buffer
+   ``check-scan-bad``       chain record with two registers of chain 3         2 of 8 chains differ
+                            swapped and one of chain 5 left out
+   ``check-xcheck-bad``     reset pin of the ``dl_valid`` register tied high   unknown control
+                                                                               outputs
+   ``check-power-bad``      every clock gate of the simulated netlist turned   idle above 15%
+                            into a buffer
+   ``check-isolation-bad``  accumulate window moved onto the first search      search nets toggle
+   ``checks-bad``           all of the above
+   =======================  =================================================  ======================

@@ -1,0 +1,118 @@
+# ============================================================================
+# checks.mk  Own checks of netlists, databases and bench activity
+# ============================================================================
+
+CHECKS_DIR     := build/checks
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/tbs/base
+CHECKS_PYTHON  ?= python3 -B
+
+# ---------------------------------------------------------------- inputs
+# ODB and NETLIST name the database to measure and its netlist. Without
+# NETLIST the netlist is written from the database.
+ODB           ?= $(CHECKS_RESULTS)/3_place.odb
+NETLIST       ?=
+SDC           ?= constraints/tbs.sdc
+SPEF          ?=
+SYNTH_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(CHECKS_RESULTS)/scan_chains.txt
+
+DESIGN_INPUT = $(if $(NETLIST),--netlist $(NETLIST)) --odb $(ODB)
+
+# Runs a check into its log, shows the log and keeps the check's status.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); \
+	$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/$(1).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+endef
+
+# Runs a check on a spoiled input and succeeds only if the check fails there
+# with the expected line.
+define run_bad_check
+	@mkdir -p $(CHECKS_DIR)
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E 'FAIL|spoiled' $(CHECKS_DIR)/$(1).log | head -20; \
+	if [ $$status -ne 0 ] && grep -q -E '$(strip $(3))' $(CHECKS_DIR)/$(1).log; then \
+	  echo "$(1): the check failed on the spoiled input, as it must"; \
+	else \
+	  echo "$(1): the check did not fail on the spoiled input"; exit 1; \
+	fi
+endef
+
+.PHONY: checks checks-bad check-netlist check-cells check-cells-bad check-compare check-compare-bad \
+        check-gating check-gating-bad check-scan check-scan-bad check-xcheck check-xcheck-bad \
+        check-power check-power-bad check-isolation check-isolation-bad
+
+checks: check-cells check-compare check-gating check-scan check-xcheck check-power check-isolation
+
+checks-bad: check-cells-bad check-compare-bad check-gating-bad check-scan-bad check-xcheck-bad \
+            check-power-bad check-isolation-bad
+
+# ---------------------------------------------------------------- development netlist
+check-netlist:
+	@mkdir -p $(CHECKS_DIR)/quick
+	QUICK_NETLIST=$(CHECKS_DIR)/quick/tbs_synth.v yosys -q -l $(CHECKS_DIR)/quick/synth.log \
+	  -c scripts/quick_synth.tcl
+
+# ---------------------------------------------------------------- cell models
+check-cells:
+	$(call run_check,cells,$(CHECKS_PYTHON) scripts/cell_models.py --self-test --output $(CHECKS_DIR)/cells.v)
+
+check-cells-bad:
+	$(call run_bad_check,cells_bad,$(CHECKS_PYTHON) scripts/cell_models.py --self-test \
+	  --spoil sg13g2_dfrbpq_1 --output $(CHECKS_DIR)/cells_bad/cells.v,^FAIL sg13g2_dfrbpq_1)
+
+check-compare:
+	$(call run_check,compare,$(CHECKS_PYTHON) scripts/gate_compare.py --netlist $(SYNTH_NETLIST))
+
+check-compare-bad:
+	$(call run_bad_check,compare_bad,$(CHECKS_PYTHON) scripts/gate_compare.py --netlist $(SYNTH_NETLIST) \
+	  --spoil sg13g2_a21oi_1 --work $(CHECKS_DIR)/compare_bad,^COMPARE FAIL: [0-9]+ output differences)
+
+# ---------------------------------------------------------------- clock gating
+check-gating:
+	$(call run_check,gating,$(CHECKS_PYTHON) scripts/gating.py $(if $(NETLIST),--netlist $(NETLIST),--odb $(ODB)))
+
+check-gating-bad:
+	$(call run_bad_check,gating_bad,$(CHECKS_PYTHON) scripts/gating.py \
+	  $(if $(NETLIST),--netlist $(NETLIST),--odb $(ODB)) --spoil --list 5 --work $(CHECKS_DIR)/gating_bad,\
+	  ^GATING FAIL: 0.0%)
+
+# ---------------------------------------------------------------- scan shift
+check-scan:
+	$(call run_check,scan,$(CHECKS_PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS))
+
+# The spoiled record swaps two registers of chain 3 and drops one of chain 5.
+check-scan-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@awk '$$1 == 3 && ++three == 10 { held = $$0; next } \
+	      $$1 == 3 && three == 11 { print; print held; next } \
+	      $$1 == 5 && ++five == 20 { next } { print }' $(SCAN_CHAINS) > $(CHECKS_DIR)/scan_bad/chains.txt
+	$(call run_bad_check,scan_bad,$(CHECKS_PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) \
+	  --chains $(CHECKS_DIR)/scan_bad/chains.txt --work $(CHECKS_DIR)/scan_bad,^SCAN FAIL: 2 of 8 chains)
+
+# ---------------------------------------------------------------- four-state reset
+check-xcheck:
+	$(call run_check,xcheck,$(CHECKS_PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST))
+
+check-xcheck-bad:
+	$(call run_bad_check,xcheck_bad,$(CHECKS_PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --spoil \
+	  --work $(CHECKS_DIR)/xcheck_bad,^XCHECK FAIL: [0-9]+ unknown control outputs)
+
+# ---------------------------------------------------------------- power and isolation
+check-power:
+	$(call run_check,power,$(CHECKS_PYTHON) scripts/power.py $(DESIGN_INPUT) --sdc $(SDC) $(if $(SPEF),--spef $(SPEF)))
+
+check-power-bad:
+	$(call run_bad_check,power_bad,$(CHECKS_PYTHON) scripts/power.py $(DESIGN_INPUT) --sdc $(SDC) \
+	  $(if $(SPEF),--spef $(SPEF)) --spoil --work $(CHECKS_DIR)/power_bad,^POWER FAIL: idle is)
+
+check-isolation:
+	$(call run_check,isolation,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT))
+
+check-isolation-bad:
+	$(call run_bad_check,isolation_bad,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT) --spoil \
+	  --work $(CHECKS_DIR)/isolation_bad,^ISOLATION FAIL: accumulate: [0-9]+ search nets toggle)
