@@ -1,0 +1,171 @@
+==============================
+Fecamp-TBS Testbench
+==============================
+
+The top-level testbench ``tbs_tb`` (``tb/tbs_tb.sv``) drives Fecamp-TBS at its ports only and
+compares every downlink packet, bit for bit and in order, with the transaction model
+``tbs_model_pkg`` (``tb/tbs_model.sv``). Both were written from the Fecamp-TBS Interface
+Specification. The bench builds with Verilator (``--binary --timing``) and runs once for each
+entry of the ``bench`` list in ``design.json``. A run passes when its last line is ``BENCH PASS``.
+
+1. Model
+========
+
+The model is fed with the transfers that the bench sees at the ports. From the cycle in which
+each event was accepted it rebuilds the lane FIFOs and the merge exactly, as the specification
+gives them in sections 3 and 4: an event is a candidate one cycle after its accept, the eligible
+heads are the illegal ones and those of the oldest shot counted modulo 200 from ``ref``, the
+grant searches upward from the lane after the last grant, a closing head waits out the 448-cycle
+hold, and an applied close command takes the merge slot. The merge order therefore decides
+which records survive a full event buffer in the model as it does in the design.
+
+Behind the merge the model implements the frame rules, windowing and binning, the saturating
+histograms and beam totals, *m*, the threshold arithmetic with its truncations, the flags, the
+guarded bands with the join of a fifth band, the 2,048-record buffer with its overflow count,
+the replay order, the three packet formats with every status counter, the four configuration
+copies, and the command decoder with its error count. At each frame close it computes the
+frame's complete list of band, event and status packets.
+
+2. Checks
+=========
+
+The checks below run in every cycle of every run, once the first reset has been released.
+
+=====================================  =========================================================
+Check                                  Rule
+=====================================  =========================================================
+Downlink packets                       Equal to the model's list of the oldest open frame, in
+                                       order, with only the ``cut`` field free
+Replay cut                             Band packets sent are a prefix of the list, event packets
+                                       sent are the in-band records among the first
+                                       stored - ``cut``, ``cut`` equals the stored count when band
+                                       packets are missing, and a cut needs a later close
+``dl_valid`` and ``dl_data``           Held unchanged until the packet is accepted
+``ev_ready``                           Low in reset and for 384 to 420 cycles after ``rst_n``
+                                       rises, then high exactly when the lane discards or its
+                                       FIFO holds fewer than 8 events
+Lane accepts                           No accept in reset, during the clear or into a full FIFO
+``cmd_ready``                          Low while either reset is asserted
+Apply count                            Exact, except after an APPLY word that a reset may have
+                                       lost in the crossing, where it may be one of two values
+Downlink silence                       A closed frame must start within 6,000 cycles
+=====================================  =========================================================
+
+3. Stimulus rules
+=================
+
+The specification leaves a few orders free, and the bench never depends on them.
+
+* Command words are sent in quiet gaps. Every lane queue and FIFO is empty and no event is
+  accepted for 100 core cycles before the first word and after the last, because the effect of a
+  command is ordered only outside 32 cycles of its last word.
+* A close command is sent only after the hold of the previous close has ended, and the next
+  events wait for its own hold, because the cycle in which it is applied is known only to within
+  the crossing. The held close commands of ``test=frames`` are the exception. They are decoded
+  long before the hold ends, so the cycle in which they apply is exact.
+* A lane whose port discard state changes at a frame open is offered no event for four cycles
+  after the open, and its ``ev_ready`` is not judged in that time.
+* A reset is asserted just after a rising edge of ``clk`` and never while a command word is
+  offered, and it stays low for 80 ns.
+* Shots are presented in order across lanes, so that no event of shot *s* follows an accepted
+  event of shot *s* + 1.
+
+The model flags a command decoded within 40 cycles of a frame open or wrap, and an event offered
+on a settling lane, as a stimulus error.
+
+4. Runs
+=======
+
+The runs, their stimulus and the review cases that each covers are listed below. R1 to R11 are
+the findings of the design review of the plan, and S1 to S5 those of its second review.
+
+==========================  ==========================================================  ==========
+Run                         Stimulus and checks                                         Cases
+==========================  ==========================================================  ==========
+``test=workload``           All six lanes offered events in every cycle over five        R8
+                            frames of 200 shots, with searches and complete replays.
+                            Measures the merge rate and the band latency
+``test=idle``               A window of 3,000 idle cycles after the clear, then a        S5
+                            frame whose events stop after shot 120 and resume at shot
+                            150 after a frame timeout of 512 cycles
+``test=partial``            Beams 1 and 4, one event every eight cycles, three frames    .
+``test=random +seed=N``     Random windows, shifts, K, guard and enables, random valid   S1, S4
+                            gaps, illegal events and ``dl_ready``, short frames that
+                            meet the close hold, and the directed cases
+                            ``shot_interleave`` and ``five_bands``
+``test=resets``             ``rst_n`` alone, ``cmd_rst_n`` alone and both, in mid         R6
+                            traffic after random traffic, with a lane event and an
+                            APPLY word waiting for the first ready cycle. Then each
+                            reset asserted 0 to 9 core cycles after an APPLY word was
+                            accepted, each followed by a short frame
+``test=overflow``           About 3,200 in-window events on four beams in one frame,     R1
+                            and 400 illegal events that saturate ``merge_drops``
+``test=frames``             A close command during the post-reset clear, lane 3          R2, R3,
+                            disabled and enabled across frame opens during a return     R4, R5,
+                            on all beams, window updates applied before and after a     S3
+                            frame open, frame 2 opened on the histogram word of frame
+                            0's last write, a close command 100 cycles after a wrap
+                            with a wrap waiting at the hold end, a close command at
+                            the end of a frame followed by shot 0, and three short
+                            frames held by the close hold
+``test=cmd``                Each reset after part of a multi-word packet, unknown        R6
+                            types, wrong lengths, packets cut short by a header,
+                            WINDOW for beams 6 and 7, a shift of 12, and 70 errors
+                            that saturate ``cmd_errors`` across a command reset,
+                            each observed through the next frame
+``test=stall``              ``dl_ready`` low from shot 185 of frame 0 until after the    R7, S2
+                            close of frame 1, low again in the middle of the event
+                            packets of frame 2 until frame 3 closes, then at 40%
+``test=saturation``         65,636 events in bin 100 of beam 2 and none elsewhere in     .
+                            the beam
+==========================  ==========================================================  ==========
+
+In ``test=saturation`` the beam total is 65,636, so *m* is 4,102 and the width-1 threshold is
+4,102 + (48 x 64) / 4 = 4,870 in Q.4. The saturated count gives 65,535 x 16, which is flagged,
+while a wrapped count of 100 would give 1,600 and no band. The run expects one band from bin 84
+to bin 116 (flags from bin 85 to 115 through the 16-bin windows, and a guard of 1), 2,048 event
+packets and an ``overflow`` of 4,095.
+
+In ``five_bands`` beam 1 holds 40 events in each of bins 20, 60, 100, 140 and 200, so *m* is 12
+and every window that holds one of these bins is flagged. With a guard of 2 the runs are 3 to
+37, 43 to 77, 83 to 117, 123 to 157 and 183 to 217. The three gaps of 5 tie, so the lowest pair
+is joined and the bands are 3 to 77, 83 to 117, 123 to 157 and 183 to 217.
+
+5. Figures
+==========
+
+Each run prints the figures below on lines of the form ``FIGURE name value``.
+
+==========================  ===================================================================
+Figure                      Meaning
+==========================  ===================================================================
+``events_per_cycle``        Events leaving the merge per cycle over the steady window of
+                            ``test=workload``, with four decimals. The model counts them from
+                            the accept cycles, and exact ``ev_ready`` checks on full FIFOs tie
+                            them to the design. It is 1.0000 only if the merge never idles
+                            while a FIFO holds an event
+``band_latency_cycles``     Worst number of cycles from the edge that accepted the closing
+                            event (or the decode of a close command, or the timeout) to the
+                            acceptance of the frame's first packet, over the frames with
+                            ``dl_ready`` high throughout. Printed by every run with a close
+``workload_start_ns``,      Steady window of ``test=workload``
+``workload_end_ns``
+``idle_start_ns``,          Idle window of ``test=idle``
+``idle_end_ns``
+``partial_start_ns``,       Partial-load window of ``test=partial``
+``partial_end_ns``
+==========================  ===================================================================
+
+6. Limits
+=========
+
+The following are not checked.
+
+* The order of a command against events within 32 cycles, the cycle of a frame timeout, and the
+  exact point of a replay cut, which the specification leaves free.
+* The status queue overflow, because no run stalls the downlink across more than one close.
+* An APPLY and a frame open in the same cycle.
+* Beam totals and *m* at saturation, which need over a million events in a frame.
+* A close command with no frame open followed by a close within 448 cycles, because the
+  specification does not say whether that close starts a hold.
+* ``FIFO_DEPTH`` other than 8, because the ``ev_ready`` check assumes the default.
