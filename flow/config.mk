@@ -1,0 +1,83 @@
+# ============================================================================
+# config.mk  OpenROAD-flow-scripts settings of the tbs block
+# ============================================================================
+
+export DESIGN_NAME     = tbs
+export DESIGN_NICKNAME = tbs
+export PLATFORM        = ihp-sg13g2
+
+TBS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(TBS_ROOT)/flow
+DESIGN_JSON ?= $(TBS_ROOT)/design.json
+
+# ---------------------------------------------------------------- libraries
+KIT_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR   = $(KIT_DIR)/sg13g2_sram
+MACROS     = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ---------------------------------------------------------------- constraints
+# The flow leaves scan_en and test_mode free, so that the shift paths get
+# hold repair as well. Sign-off holds them per mode.
+export SDC_FILE           = $(TBS_ROOT)/constraints/tbs.sdc
+export TBS_SDC            = $(TBS_ROOT)/constraints/tbs.sdc
+export SDC_TEST_PINS_FREE = 1
+
+# ---------------------------------------------------------------- synthesis
+export VERILOG_FILES          = $(addprefix $(TBS_ROOT)/,$(shell $(PYTHON_EXE) -c \
+                                  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                                  $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# Flops map to the reset-only flop, whose scan twin is sg13g2_sdfrbpq_1.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
+                        sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+
+# ---------------------------------------------------------------- floorplan
+export DIE_AREA           = 0 0 2480.16 1562.68
+export CORE_AREA          = 10.08 11.34 2470.08 1551.34
+export KEEPOUT_UM         = 200
+export MACRO_HALO_UM      = 20
+export REMOVE_ABC_BUFFERS = 1
+
+# Pins are placed with the floorplan, so the flow's own pin step keeps them.
+export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES  = 0
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export SCAN_CHAINS           = 8
+
+# ---------------------------------------------------------------- clock tree
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ---------------------------------------------------------------- routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

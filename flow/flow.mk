@@ -1,0 +1,184 @@
+# ============================================================================
+# flow.mk  Implementation targets of the tbs block
+# ============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 6
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+DESIGN_JSON  ?= $(FLOW_ROOT)/design.json
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DESIGN_JSON=$(DESIGN_JSON)
+
+RTL_FILES = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c \
+              'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk
+FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
+                   $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl fastroute.tcl \
+                     scan_replace.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl global_connect.tcl)
+CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl)
+ROUTE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk fastroute.tcl)
+FINAL_INPUTS     = $(FLOW_ROOT)/flow/config.mk
+
+# ---------------------------------------------------------------- content stamps
+# A stage runs again when the hash of its inputs, chained with the previous
+# stage's hash, differs from the one stamped after its last good run. File
+# dates are not used, because every checkout lays the files anew.
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@new=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash,/dev/null); sha256sum $(3) | cut -c1-64; } \
+	         | sha256sum | cut -c1-64 ); \
+	old=$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null || true); \
+	if [ "$$new" = "$$old" ] && [ -f $(FLOW_RESULTS)/$(4) ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).hash; \
+	  start=$$(date +%s); \
+	  $(5) && echo $$new > $(FLOW_STAMPS)/$(1).hash || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_STAMPS)/times.txt; \
+	fi
+endef
+
+# ---------------------------------------------------------------- stages
+.PHONY: synth floorplan place cts route final
+
+synth:
+	$(call run_stage,synth,,$(SYNTH_INPUTS),1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+# scan_replace makes new instances, which drops the pins that the exceptions
+# name, so the stages after it read the constraints afresh from the source.
+# Synthesis needs only the period, which config.mk gives, so the constraints
+# are an input of the floorplan and not of synthesis.
+FLOORPLAN_STEPS = cp $(FLOW_ROOT)/constraints/tbs.sdc $(FLOW_RESULTS)/1_synth.sdc && \
+                  $(ORFS) do-2_1_floorplan && \
+                  cp $(FLOW_ROOT)/constraints/tbs.sdc $(FLOW_RESULTS)/2_1_floorplan.sdc && \
+                  $(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+                    do-2_floorplan do-2_floorplan.sdc
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,$(FLOORPLAN_STEPS))
+
+place: floorplan
+	$(call run_stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,$(ORFS) do-place)
+
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),4_cts.odb,$(ORFS) do-cts)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-route)
+
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
+
+# ---------------------------------------------------------------- checks
+# check-placed and check-floorplan hold the placed database to the
+# constraints, the floorplan and the scan targets. Each *-bad target runs
+# the same check on a spoiled copy and succeeds only if the check fails
+# there on the expected items.
+PLACED_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_DIR        = $(FLOW_WORK)/check/$(FLOW_VARIANT)
+SIGNOFF_CONFIG  ?= signoff/tbs.toml
+SPOILED_ODB      = $(CHECK_DIR)/spoiled.odb
+SPOILED_SDC      = $(CHECK_DIR)/spoiled.sdc
+OPENROAD_CHECK   = openroad -no_init -threads $(FLOW_CORES) -exit
+
+.PHONY: check-placed check-placed-bad check-floorplan check-floorplan-bad ci-flow
+
+check-placed: place
+	@mkdir -p $(CHECK_DIR)
+	@for mode in flow func shift; do \
+	  CHECK_ODB=$(PLACED_ODB) CHECK_MODE=$$mode CHECK_SDC=$(FLOW_ROOT)/constraints/tbs.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    > $(CHECK_DIR)/check_placed_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(CHECK_DIR)/check_placed_$$mode.log; \
+	  [ $$status -eq 0 ] || { echo "check-placed: $$mode failed, see $(CHECK_DIR)/check_placed_$$mode.log"; exit 1; }; \
+	done
+
+check-floorplan: place
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(OPENROAD_CHECK) $(FLOW_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/check_floorplan.log \
+	  | grep -E '^(PASS|FAIL|CHECK)'
+
+$(SPOILED_ODB): place
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(PLACED_ODB) SPOILED_ODB=$@ $(OPENROAD_CHECK) $(FLOW_ROOT)/flow/spoil_floorplan.tcl \
+	  > $(CHECK_DIR)/spoil.log 2>&1
+	@grep spoiled: $(CHECK_DIR)/spoil.log
+
+check-floorplan-bad: $(SPOILED_ODB)
+	@CHECK_ODB=$(SPOILED_ODB) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(OPENROAD_CHECK) $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/check_floorplan_bad.log; \
+	[ $$status -ne 0 ] \
+	  && grep -Eq '^FAIL orientation u_hist_ram[^ ]*1[^ ]*u_macro' $(CHECK_DIR)/check_floorplan_bad.log \
+	  && grep -q '^FAIL keep-out cells' $(CHECK_DIR)/check_floorplan_bad.log \
+	  && echo "check-floorplan-bad: the check failed on the spoiled copy, as it must"
+
+check-placed-bad: $(SPOILED_ODB)
+	@cp $(FLOW_ROOT)/constraints/tbs.sdc $(SPOILED_SDC)
+	@echo '# A register that the netlist lacks, so the check must fail.' >> $(SPOILED_SDC)
+	@echo 'set_false_path -hold -from [get_pins no_such_register*/CLK]' >> $(SPOILED_SDC)
+	@CHECK_ODB=$(SPOILED_ODB) CHECK_MODE=func CHECK_SDC=$(SPOILED_SDC) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_bad \
+	  > $(CHECK_DIR)/check_placed_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/check_placed_bad.log; \
+	[ $$status -ne 0 ] \
+	  && grep -q '^FAIL sdc names' $(CHECK_DIR)/check_placed_bad.log \
+	  && grep -q '^FAIL macros' $(CHECK_DIR)/check_placed_bad.log \
+	  && grep -q '^FAIL placement' $(CHECK_DIR)/check_placed_bad.log \
+	  && grep -q '^FAIL supply pins' $(CHECK_DIR)/check_placed_bad.log \
+	  && echo "check-placed-bad: the check failed on the spoiled copy, as it must"
+
+# ---------------------------------------------------------------- CI
+# Synthesis through placement, the project's own checks, then sign-off's
+# early run, whose best verdict is SIGNOFF PARTIAL.
+ci-flow: check-placed check-floorplan
+	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(FLOW_ROOT)/build/signoff-early \
+	  | tee $(CHECK_DIR)/signoff_early.log
+	@tail -1 $(CHECK_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
+
+# ---------------------------------------------------------------- reports
+# Timing of the placed block, and of the block with its clock tree, in each
+# sign-off mode, failing endpoints by module, and a trial global route for
+# congestion.
+REPORT_DIR = $(FLOW_WORK)/report/$(FLOW_VARIANT)
+
+.PHONY: report-place report-cts synth-stat
+
+define report_stage
+	@mkdir -p $(REPORT_DIR)/$(1)
+	@for mode in func shift; do \
+	  REPORT_ODB=$(FLOW_RESULTS)/$(2) REPORT_MODE=$$mode REPORT_DIR=$(REPORT_DIR)/$(1) REPORT_TREE=$(3) \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(1)_$$mode \
+	    > $(REPORT_DIR)/$(1)/report_$$mode.log 2>&1 || exit 1; \
+	done
+	@head -4 $(REPORT_DIR)/$(1)/func.summary.txt
+	@grep -A9 'GRT-0096' $(REPORT_DIR)/$(1)/report_func.log | tail -3
+endef
+
+report-place: place
+	$(call report_stage,place,3_place.odb,0)
+
+report-cts: cts
+	$(call report_stage,cts,4_cts.odb,1)
+
+# Hierarchical synthesis for the cell count by module only; the flow itself
+# synthesizes flat.
+synth-stat:
+	@mkdir -p $(REPORT_DIR)
+	STAT_FILES="$(RTL_FILES)" \
+	STAT_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	STAT_MACROS="$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	STAT_REPORT=$(REPORT_DIR)/cells_by_module.txt TMPDIR=/tmp \
+	  yosys -q -c $(FLOW_ROOT)/flow/synth_stat.tcl -l $(REPORT_DIR)/synth_stat.log
+	@cat $(REPORT_DIR)/cells_by_module.txt
