@@ -119,15 +119,17 @@ module tbs_search (
   // ---------------------------------------------------------------- threshold schedule
   // The roots start from done_m directly, selected by threshold_beam, which
   // names the beam being computed and stays still until that beam's last
-  // threshold load. That saves the operand register in front of the roots,
-  // so beam 0 starts in the frame_done cycle and its thresholds are ready for
-  // a first read in the next cycle. Each width's threshold register loads as
-  // word 0 of the beam enters that width's compare stage.
+  // threshold load. Beam 0 thus starts in the frame_done cycle without an
+  // operand register, and its thresholds are ready for a first read in the
+  // next cycle. Each width's threshold register loads as word 0 of the beam
+  // enters that width's compare stage.
   logic        start_roots;
+  logic        m_clk;
+  logic [15:0] m_selected;
   logic [15:0] m_value;
 
   assign start_roots = frame_done || threshold_next;
-  assign m_value     = done_m[threshold_beam];
+  assign m_selected  = done_m[threshold_beam];
 
   always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,6 +144,21 @@ module tbs_search (
       end else if (threshold_load[4]) begin
         threshold_beam <= (threshold_beam == 3'd5) ? 3'd0 : threshold_beam + 3'd1;
       end
+    end
+  end
+
+  tbs_clock_gate u_m_gate (
+    .clk         (branch_clk),
+    .enable      (start_roots),
+    .test_enable (scan_en),
+    .gclk        (m_clk)
+  );
+
+  always_ff @(posedge m_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_value <= '0;
+    end else begin
+      m_value <= m_selected;
     end
   end
 
@@ -167,7 +184,7 @@ module tbs_search (
     logic [7:0]  unit_root_high;
     logic [9:0]  unit_root;
 
-    assign unit_radicand = 20'(m_value) << width;
+    assign unit_radicand = 20'(m_selected) << width;
 
     tbs_isqrt u_isqrt (
       .clk       (root_clk),
