@@ -12,30 +12,31 @@ entry of the ``bench`` list in ``design.json``. A run passes when its last line 
 ========
 
 The model is fed with the transfers that the bench sees at the ports. From the cycle in which
-each event was accepted it rebuilds the lane FIFOs and the merge exactly, as the specification
-gives them in sections 3 and 4: an event is a candidate one cycle after its accept, the eligible
-heads are the illegal ones and those of the oldest shot counted modulo 200 from ``ref``, the
-grant searches upward from the lane after the last grant, a closing head waits out the 448-cycle
-hold, and an applied close command takes the merge slot. The merge order therefore decides
-which records survive a full event buffer in the model as it does in the design.
+each event was accepted it rebuilds the lane FIFOs and the merge exactly, as sections 3 and 4 of
+the specification give them. An event is a candidate one cycle after its accept. The eligible
+heads are the illegal ones and those of the oldest shot counted modulo 200 from ``ref``, and the
+grant searches upward from the lane after the last grant. A closing head waits out the 448-cycle
+hold, and an applied close command takes the merge slot. The merge order therefore decides which
+records survive a full event buffer in the model as it does in the design.
 
-Behind the merge the model implements the frame rules, windowing and binning, the saturating
-histograms and beam totals, *m*, the threshold arithmetic with its truncations, the flags, the
-guarded bands with the join of a fifth band, the 2,048-record buffer with its overflow count,
-the replay order, the three packet formats with every status counter, the four configuration
-copies, and the command decoder with its error count. At each frame close it computes the
-frame's complete list of band, event and status packets.
+Behind the merge the model implements the frame rules and the frame timeout, windowing and
+binning, the saturating histograms and beam totals, *m*, the threshold arithmetic with its
+truncations, the flags, the guarded bands with the join of a fifth band, the 2,048-record buffer
+with its overflow count, the replay order, the three packet formats with every status counter,
+the four configuration copies, and the command decoder with its error count. At each frame close
+it computes the frame's complete list of band, event and status packets. With the plusarg
+``+verbose`` the model prints every frame open and close and every decoded command word.
 
 2. Checks
 =========
 
-The checks below run in every cycle of every run, once the first reset has been released.
+The checks below run in every cycle of every run, once the power-on reset has acted.
 
 =====================================  =========================================================
 Check                                  Rule
 =====================================  =========================================================
-Downlink packets                       Equal to the model's list of the oldest open frame, in
-                                       order, with only the ``cut`` field free
+Downlink packets                       Equal to the model's list of the oldest outstanding
+                                       frame, in order, with only the ``cut`` field free
 Replay cut                             Band packets sent are a prefix of the list, event packets
                                        sent are the in-band records among the first
                                        stored - ``cut``, ``cut`` equals the stored count when band
@@ -47,9 +48,12 @@ Replay cut                             Band packets sent are a prefix of the lis
 Lane accepts                           No accept in reset, during the clear or into a full FIFO
 ``cmd_ready``                          Low while either reset is asserted
 Apply count                            Exact, except after an APPLY word that a reset may have
-                                       lost in the crossing, where it may be one of two values
+                                       lost in the crossing, where either count is accepted
 Downlink silence                       A closed frame must start within 6,000 cycles
 =====================================  =========================================================
+
+The directed cases also check that the model itself gives the hand-worked result, so that a
+stimulus that misses its case fails the run with a ``stimulus:`` message.
 
 3. Stimulus rules
 =================
@@ -61,14 +65,18 @@ The specification leaves a few orders free, and the bench never depends on them.
   command is ordered only outside 32 cycles of its last word.
 * A close command is sent only after the hold of the previous close has ended, and the next
   events wait for its own hold, because the cycle in which it is applied is known only to within
-  the crossing. The held close commands of ``test=frames`` are the exception. They are decoded
-  long before the hold ends, so the cycle in which they apply is exact.
+  the crossing. The held close command of ``test=frames`` is the exception. It is decoded long
+  before the hold ends, so the cycle in which it applies is exact.
 * A lane whose port discard state changes at a frame open is offered no event for four cycles
   after the open, and its ``ev_ready`` is not judged in that time.
 * A reset is asserted just after a rising edge of ``clk`` and never while a command word is
   offered, and it stays low for 80 ns.
 * Shots are presented in order across lanes, so that no event of shot *s* follows an accepted
   event of shot *s* + 1.
+
+At power-on both resets are pulsed twice. The first pulse brings the reset synchronizers out of
+their random start, and the second gives every flop an asserting reset edge, which a gate-level
+run from a random start needs. Nothing is judged before the second pulse.
 
 The model flags a command decoded within 40 cycles of a frame open or wrap, and an event offered
 on a settling lane, as a stimulus error.
@@ -92,12 +100,15 @@ Run                         Stimulus and checks                                 
 ``test=random +seed=N``     Random windows, shifts, K, guard and enables, random valid   S1, S4
                             gaps, illegal events and ``dl_ready``, short frames that
                             meet the close hold, and the directed cases
-                            ``shot_interleave`` and ``five_bands``
-``test=resets``             ``rst_n`` alone, ``cmd_rst_n`` alone and both, in mid         R6
-                            traffic after random traffic, with a lane event and an
-                            APPLY word waiting for the first ready cycle. Then each
-                            reset asserted 0 to 9 core cycles after an APPLY word was
-                            accepted, each followed by a short frame
+                            ``shot_interleave``, ``five_bands`` and ``thresholds``
+``test=resets``             ``rst_n`` alone while event packets stream, ``cmd_rst_n``    R6
+                            alone and both, in mid traffic after random traffic, with
+                            a lane event and an APPLY word waiting for the first ready
+                            cycle. Then ``rst_n`` asserted 0 to 9 core cycles after the
+                            last word of a THRESH packet was accepted, followed by an
+                            APPLY and a frame in which K moves flags, and
+                            ``cmd_rst_n`` asserted 0 to 9 cycles after an APPLY word,
+                            followed by a short frame
 ``test=overflow``           About 3,200 in-window events on four beams in one frame,     R1
                             and 400 illegal events that saturate ``merge_drops``
 ``test=frames``             A close command during the post-reset clear, lane 3          R2, R3,
@@ -113,11 +124,13 @@ Run                         Stimulus and checks                                 
                             WINDOW for beams 6 and 7, a shift of 12, and 70 errors
                             that saturate ``cmd_errors`` across a command reset,
                             each observed through the next frame
-``test=stall``              ``dl_ready`` low from shot 185 of frame 0 until after the    R7, S2
-                            close of frame 1, low again in the middle of the event
-                            packets of frame 2 until frame 3 closes, then at 40%
+``test=stall``              ``dl_ready`` low from shot 185 of frame 0, which fills the   R7, S2
+                            event buffer, until after the close of frame 1, then low
+                            in the middle of the event packets of frame 2 until frame
+                            3 closes, then at 40%
 ``test=saturation``         65,636 events in bin 100 of beam 2 and none elsewhere in     .
-                            the beam
+                            the beam, then ``thresholds`` on beam 3 at an *m* near
+                            1,100
 ==========================  ==========================================================  ==========
 
 In ``test=saturation`` the beam total is 65,636, so *m* is 4,102 and the width-1 threshold is
@@ -130,6 +143,14 @@ In ``five_bands`` beam 1 holds 40 events in each of bins 20, 60, 100, 140 and 20
 and every window that holds one of these bins is flagged. With a guard of 2 the runs are 3 to
 37, 43 to 77, 83 to 117, 123 to 157 and 183 to 217. The three gaps of 5 tie, so the lowest pair
 is joined and the bands are 3 to 77, 83 to 117, 123 to 157 and 183 to 217.
+
+In ``thresholds`` every beam holds, on a background of one to three counts per bin, two blocks
+for each of four widths. Their sums are ceil(*T* / 16) and one count less, computed from the *m*
+that the blocks themselves give, K is between 128 and 255 for all widths, and the guard is 0.
+One step in the square root moves *T* by K / 4 in Q.4, which is at least two counts, so the
+bands show an error of one in any of the five square roots. In ``test=random`` *m* lies between
+about 16 and 60 on all six beams. In ``test=saturation`` beam 3 alone carries about 21,000
+events, so that the upper digits of the square roots of widths 2 to 16 are exercised.
 
 5. Figures
 ==========
@@ -146,8 +167,11 @@ Figure                      Meaning
                             while a FIFO holds an event
 ``band_latency_cycles``     Worst number of cycles from the edge that accepted the closing
                             event (or the decode of a close command, or the timeout) to the
-                            acceptance of the frame's first packet, over the frames with
-                            ``dl_ready`` high throughout. Printed by every run with a close
+                            acceptance of the frame's first packet. Frames with ``dl_ready``
+                            low in that time and frames whose close the close hold delayed
+                            are left out. Printed by every run with a close
+``close_latency_cycles``    The same, counted from the cycle in which the close was applied
+                            at the merge output
 ``workload_start_ns``,      Steady window of ``test=workload``
 ``workload_end_ns``
 ``idle_start_ns``,          Idle window of ``test=idle``
@@ -161,11 +185,14 @@ Figure                      Meaning
 
 The following are not checked.
 
-* The order of a command against events within 32 cycles, the cycle of a frame timeout, and the
-  exact point of a replay cut, which the specification leaves free.
+* The order of a command against events within 32 cycles, the exact cycle of a frame timeout,
+  and the exact point of a replay cut, which the specification leaves free.
 * The status queue overflow, because no run stalls the downlink across more than one close.
 * An APPLY and a frame open in the same cycle.
-* Beam totals and *m* at saturation, which need over a million events in a frame.
+* Beam totals and *m* at saturation, which need over a million events in a frame, and frame
+  numbers above 25.
+* The top digit of the square roots, which needs an *m* of 8,192 or more for widths 2 to 8. For
+  width 16 it needs 4,096, which only the saturated beam reaches, where no threshold is seen.
 * A close command with no frame open followed by a close within 448 cycles, because the
   specification does not say whether that close starts a hold.
 * ``FIFO_DEPTH`` other than 8, because the ``ev_ready`` check assumes the default.

@@ -90,7 +90,6 @@ package tbs_model_pkg;
     int unsigned bands_seen;
     int unsigned events_seen;
     bit          started;
-    int unsigned cut;
   endclass
 
   // ---------------------------------------------------------------- lane FIFO
@@ -189,7 +188,6 @@ package tbs_model_pkg;
     longint      last_close;
     longint      last_legal;
     longint      lane_change [LANES];
-    bit [5:0]    discard_now;
     bit          granted_now;
     bit          idle_with_work;
     bit          close_held;
@@ -198,7 +196,6 @@ package tbs_model_pkg;
     bit          frame_open;
     bit [7:0]    frame_number;
     bit [7:0]    next_number;
-    longint      open_cycle;
     int unsigned hist  [LANES][BINS];
     int unsigned total [LANES];
     bit [26:0]   record [RECORDS];
@@ -221,8 +218,6 @@ package tbs_model_pkg;
     tbs_frame    frames [$];
     tbs_frame    last_closed;
     int unsigned closes;
-    int unsigned closes_by_wrap;
-    int unsigned closes_by_command;
     int unsigned packets;
     int unsigned frames_done;
     int unsigned cuts;
@@ -257,8 +252,6 @@ package tbs_model_pkg;
       latency_max = 0;
       close_latency_max = 0;
       latency_count = 0;
-      closes_by_wrap = 0;
-      closes_by_command = 0;
       core_reset();
     endfunction
 
@@ -303,7 +296,6 @@ package tbs_model_pkg;
       frame_open = 0;
       frame_number = '0;
       next_number = '0;
-      open_cycle = 0;
       clear_frame();
       merge_drops = '0;
       cmd_errors = '0;
@@ -314,7 +306,6 @@ package tbs_model_pkg;
       frames.delete();
       closes = 0;
       last_dl_low = 0;
-      discard_now = '0;
       granted_now = 0;
       idle_with_work = 0;
       close_held = 0;
@@ -485,7 +476,6 @@ package tbs_model_pkg;
       idle_with_work = 0;
       for (int i = 0; i < LANES; i++)
         discard[i] = lane_discard(i);
-      discard_now = discard;
 
       // commands
       while (inbox.size() > 0) begin
@@ -599,7 +589,6 @@ package tbs_model_pkg;
         if (t - last_command < 40)
           fail("stimulus: frame wrap within 40 cycles of a command");
         close_frame(t, accepted);
-        closes_by_wrap++;
         open_frame(t);
       end else if (!frame_open) begin
         open_frame(t);
@@ -653,7 +642,6 @@ package tbs_model_pkg;
       frame_open = 1;
       frame_number = next_number;
       next_number++;
-      open_cycle = t;
       last_legal = t;
       clear_frame();
       if (t - last_command < 40)
@@ -665,19 +653,18 @@ package tbs_model_pkg;
       ref_valid = 0;
       if (frame_open) begin
         close_frame(t, t);
-        closes_by_command++;
       end
       close_held = 0;
     endfunction
 
-    function void close_frame(longint t, longint reference);
+    function void close_frame(longint t, longint latency_start);
       tbs_frame frame;
       frame = new();
       if (verbose)
         $display("%s %0d: frame %0d closes with %0d records", name, t, frame_number, stored);
       frame.seq = closes;
       frame.number = frame_number;
-      frame.close_cycle = reference;
+      frame.close_cycle = latency_start;
       frame.applied_cycle = t;
       frame.held = close_held;
       close_held = 0;
@@ -906,7 +893,6 @@ package tbs_model_pkg;
           end
           if (cut != 0 || frame.bands_seen < frame.bands.size())
             cuts++;
-          frame.cut = cut;
           frames_done++;
           frames.delete(0);
         end

@@ -144,6 +144,7 @@ module tbs_tb;
   int unsigned gen_width       = 3;
   int unsigned gen_outside_pct = 100;
   int unsigned gen_illegal_pct = 0;
+  string       threshold_bands [LANES];
 
   // ---------------------------------------------------------------- random numbers
   function automatic int unsigned stim_random();
@@ -419,19 +420,25 @@ module tbs_tb;
     words.push_back(header(5, 0, 0));
   endfunction
 
-  task automatic send_words(bit uncertain = 1'b0);
+  function automatic void offer_words(bit uncertain = 1'b0);
     foreach (words[n]) begin
       cmd_queue.push_back(words[n]);
       cmd_uncertain.push_back(uncertain);
     end
     words.delete();
+  endfunction
+
+  task automatic wait_words();
     while (cmd_queue.size() != 0 || cmd_presented)
       @(tick);
+  endtask
+
+  task automatic send_words();
+    offer_words();
+    wait_words();
     wait_cycles(2);
   endtask
 
-  // Commands go in a quiet gap, so that their effect is ordered against
-  // every event at the ports.
   // A close command is sent only after the hold of the previous close, and
   // the next events wait out its own hold, because its application time is
   // only known to within the crossing.
@@ -440,6 +447,8 @@ module tbs_tb;
       @(tick);
   endtask
 
+  // Commands go in a quiet gap, so that their effect is ordered against
+  // every event at the ports.
   task automatic issue();
     bit closing;
     closing = 1'b0;
@@ -482,13 +491,8 @@ module tbs_tb;
       model.core_reset();
     else
       model.command_reset();
-    if (offer) begin
-      foreach (words[n]) begin
-        cmd_queue.push_back(words[n]);
-        cmd_uncertain.push_back(1'b0);
-      end
-      words.delete();
-    end
+    if (offer)
+      offer_words();
     #(RESET_NS);
     rst_n = 1'b1;
     cmd_rst_n = 1'b1;
@@ -564,14 +568,14 @@ module tbs_tb;
   endfunction
 
   // Events of one shot on the lanes in the mask, between low and high on each.
-  function automatic void queue_shot(int shot, bit [5:0] lanes, int low, int high, longint earliest = 0);
+  function automatic void queue_shot(int shot, bit [5:0] lanes, int low, int high);
     int count;
     for (int i = 0; i < LANES; i++) begin
       if (!lanes[i])
         continue;
       count = pick(low, high);
       for (int n = 0; n < count; n++)
-        source[i].push(make_event(i, shot), epoch_next, earliest);
+        source[i].push(make_event(i, shot), epoch_next, 0);
     end
     epoch_next++;
   endfunction
@@ -581,8 +585,8 @@ module tbs_tb;
       queue_shot(shot, lanes, low, high);
   endfunction
 
-  function automatic void queue_word(int lane, bit [31:0] value, longint earliest = 0);
-    source[lane].push(value, epoch_next, earliest);
+  function automatic void queue_word(int lane, bit [31:0] value);
+    source[lane].push(value, epoch_next, 0);
   endfunction
 
   function automatic bit [31:0] event_at(int beam, int shot, int bin);
@@ -616,9 +620,9 @@ module tbs_tb;
     if (model.latency_count > 0) begin
       $display("FIGURE band_latency_cycles %0d", model.latency_max);
       $display("FIGURE close_latency_cycles %0d", model.close_latency_max);
-    end
-    else if (model.closes > 0)
+    end else if (model.closes > 0) begin
       $display("note: no frame closed with dl_ready high until its first packet");
+    end
   endtask
 
   task automatic finish_test();
@@ -731,10 +735,10 @@ module tbs_tb;
   endtask
 
   // ---------------------------------------------------------------- random traffic
+  // Lanes 2 to 5 keep the merge busy with shot 49 while lane 0 holds three
+  // events of shot 50 and lane 1 takes two of shot 51.
   task automatic directed_interleave();
     string order;
-    // lanes 2 to 5 keep the merge busy with shot 49 while lane 0 holds
-    // three events of shot 50 and lane 1 takes two of shot 51
     gap_pct = 0;
     put_control(6'h3F, 1, 0);
     put_apply();
@@ -759,8 +763,8 @@ module tbs_tb;
       bench_fail($sformatf("stimulus: shot_interleave gave order %s", order));
   endtask
 
+  // Flags at bins 20, 60, 100, 140 and 200 of beam 1, with a guard of 2.
   task automatic directed_five_bands();
-    // flags at bins 20, 60, 100, 140 and 200 of beam 1 with guard 2
     gap_pct = 0;
     put_window(1, 300000, 0);
     put_thresh(8'h30, 8'h30, 8'h30, 8'h30, 8'h30);
@@ -781,6 +785,102 @@ module tbs_tb;
       bench_fail($sformatf("stimulus: five_bands gave %s", model.band_list(model.last_closed, 1)));
   endtask
 
+  // Each beam holds a high and a low block for four of the five widths: a
+  // window sum of ceil(T / 16) counts and one count less, on background
+  // noise. With a large K, an error of one in a square root moves a flag.
+  task automatic directed_thresholds(bit [5:0] beams, int level_low, int level_high, int skip_width);
+    int unsigned k;
+    int unsigned level;
+    int unsigned m;
+    int unsigned total;
+    int unsigned sum [WIDTHS];
+    int unsigned count [BINS];
+    int unsigned first [8];
+    int unsigned width [8];
+    int unsigned position;
+    int unsigned filler;
+    int unsigned events;
+    int          skip;
+    string       expected;
+    gap_pct = 0;
+    k = pick(128, 255);
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 400000 + 1000 * b, 0);
+    put_thresh(k, k, k, k, k);
+    put_control(6'h3F, 0, 0);
+    put_apply();
+    put_close();
+    issue();
+    for (int b = 0; b < LANES; b++) begin
+      threshold_bands[b] = "[0,255]";
+      if (!beams[b])
+        continue;
+      level = pick(level_low, level_high);
+      skip = skip_width < 0 ? b % WIDTHS : skip_width;
+
+      // block layout, 17 bins apart, with filler bins at both ends
+      position = 8;
+      for (int n = 0, w = 0; w < WIDTHS; w++) begin
+        if (w == skip)
+          continue;
+        for (int side = 0; side < 2; side++) begin
+          first[n] = position;
+          width[n] = 1 << w;
+          position += width[n] + 17;
+          n++;
+        end
+      end
+
+      // m and the block sums settle together
+      m = 16 * level;
+      for (int iteration = 0; iteration < 20; iteration++) begin
+        total = level * (BINS - 24);
+        for (int w = 0; w < WIDTHS; w++) begin
+          sum[w] = (threshold(m, k, w) + 15) / 16;
+          if (w != skip)
+            total += 2 * sum[w] - 1 - level * 2 * (1 << w);
+        end
+        m = (total + level * 24) >> 4;
+      end
+      for (int w = 0; w < WIDTHS; w++)
+        sum[w] = (threshold(m, k, w) + 15) / 16;
+      for (int j = 0; j < BINS; j++)
+        count[j] = level;
+      for (int n = 0; n < 8; n++) begin
+        int unsigned target;
+        target = sum[$clog2(width[n])] - n % 2;
+        for (int j = 0; j < int'(width[n]); j++)
+          count[first[n] + j] = target / width[n] + (j < int'(target % width[n]) ? 1 : 0);
+      end
+      total = 0;
+      for (int j = 8; j < 240; j++)
+        total += count[j];
+      filler = 16 * m + 8 - total;
+      for (int j = 0; j < 24; j++)
+        count[j < 8 ? j : 232 + j] = filler / 24 + (j < int'(filler % 24) ? 1 : 0);
+      if (filler > 24 * (level + 2))
+        bench_fail($sformatf("stimulus: threshold filler of %0d on beam %0d", filler, b));
+
+      // events spread over the shots
+      events = 0;
+      for (int j = 0; j < BINS; j++)
+        events += count[j];
+      for (int j = 0, n = 0; j < BINS; j++)
+        for (int c = 0; c < int'(count[j]); c++, n++)
+          source[b].push(event_at(b, (n * 200) / events, j), epoch_next + (n * 200) / events, 0);
+      expected = "";
+      for (int n = 0; n < 8; n += 2)
+        expected = {expected, $sformatf("[%0d,%0d]", first[n], first[n] + width[n] - 1)};
+      threshold_bands[b] = expected;
+    end
+    epoch_next += 200;
+    close_frame();
+    for (int b = 0; b < LANES; b++)
+      if (model.band_list(model.last_closed, b) != threshold_bands[b])
+        bench_fail($sformatf("stimulus: threshold blocks of beam %0d gave %s, not %s", b,
+                             model.band_list(model.last_closed, b), threshold_bands[b]));
+  endtask
+
   task automatic test_random();
     bit [5:0] enable;
     int       last;
@@ -798,6 +898,8 @@ module tbs_tb;
         directed_interleave();
       if (frame == 4)
         directed_five_bands();
+      if (frame == 5)
+        directed_thresholds(6'h3F, 1, 3, -1);
 
       // a new configuration takes a quiet gap and an opening event
       if (frame == 0 || pick(0, 1) == 1) begin
@@ -862,7 +964,9 @@ module tbs_tb;
     queue_shots(0, 199, 6'h3F, 1, 3);
     queue_shots(0, 199, 6'h3F, 1, 3);
     wait_closes(1);
-    wait_cycles(pick(200, 900));
+    for (int wait_count = 0; wait_count < 2000 && model.front_events() < 10; wait_count++)
+      @(tick);
+    wait_cycles(pick(0, 20));
     put_apply();
     pulse_reset(1, 0, -1, 1);
     for (int i = 0; i < LANES; i++)
@@ -913,25 +1017,31 @@ module tbs_tb;
     gap_pct = 0;
     short_frame(30);
 
-    // core reset in each cycle of a command word crossing
+    // core reset in each cycle of the crossing of a threshold packet's last
+    // word, then an APPLY that shows whether any of it survived
     for (int offset = 0; offset < 10; offset++) begin
       quiet();
-      put_apply();
-      send_words();
+      put_thresh(8'h11, 8'h22, 8'h33, 8'h44, 8'h55);
+      offer_words();
+      wait_words();
+      @(posedge cmd_clk);
       pulse_reset(1, 0, offset);
       wait_clear();
-      short_frame(4);
+      put_apply();
+      issue();
+
+      // enough events for K to move flags, so a stray threshold write shows
+      queue_shots(0, 29, 6'h3F, 4, 5);
+      close_frame();
+      drain();
     end
 
     // command reset in each cycle of a command word crossing
     for (int offset = 0; offset < 10; offset++) begin
       quiet();
       put_apply();
-      cmd_queue.push_back(words[0]);
-      cmd_uncertain.push_back(1'b1);
-      words.delete();
-      while (cmd_queue.size() != 0 || cmd_presented)
-        @(tick);
+      offer_words(1'b1);
+      wait_words();
       @(posedge cmd_clk);
       pulse_reset(0, 1, offset);
       wait_cycles(100);
@@ -1187,8 +1297,9 @@ module tbs_tb;
     issue();
     profile(35, 8, 40);
 
-    // stall from before the close of frame 0 until after the close of frame 1
-    queue_shots(0, 199, 6'h3F, 1, 3);
+    // stall from before the close of frame 0, which fills the event buffer,
+    // until after the close of frame 1
+    queue_shots(0, 199, 6'h3F, 2, 4);
     queue_shots(0, 60, 6'h3F, 1, 3);
     queue_shots(0, 199, 6'h3F, 1, 3);
     while (model.closes == 0 && !(model.frame_open && model.ref_shot >= 185))
@@ -1236,6 +1347,9 @@ module tbs_tb;
     if (model.last_closed.m[2] != 4102 || model.band_list(model.last_closed, 2) != "[84,116]"
         || model.last_closed.overflow != 4095)
       bench_fail("stimulus: the saturated bin did not give m 4102 and one band 84 to 116");
+
+    // thresholds at an m near 1,100, where the square roots use their upper digits
+    directed_thresholds(6'h08, 68, 72, 0);
     drain();
     print_latency();
   endtask
