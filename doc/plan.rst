@@ -85,31 +85,38 @@ cycle and drains at one in six. It gains 5/6 of an entry a cycle, and a FIFO of 
 1.2 Measured size
 -----------------
 
-The cell count of each unit from the first synthesis, and the ``FIFO_DEPTH`` chosen from it, are
-recorded in Table 2. The measured column is to be filled from the first synthesis run.
+Table 2 gives the cell count of each unit from a hierarchical synthesis of the RTL
+(``make -f flow/flow.mk synth-stat``, Yosys and ABC at the slow corner), counted as logic cells
+without buffers and ties. The flow itself synthesizes flat, and its count differs by a few percent.
+With ``FIFO_DEPTH`` at the planned 8 the block has 27,256 logic cells. At 12, the top of the
+accepted range, it has 29,021, which is nearest to the planned 31,000, so ``FIFO_DEPTH`` is set to
+12. The rest of the gap lies in the command path (1,354 cells against 4,200 planned) and in the
+search unit (8,299 against 9,000), whose estimates were high. No function was added or removed to
+close it.
 
-.. table:: Table 2. Measured size (measured column to be filled from the first synthesis run)
+.. table:: Table 2. Measured size at FIFO_DEPTH 12
 
-   ===============================  ==========  ==========
-   Unit                             Planned     Measured
-   ===============================  ==========  ==========
-   ``tbs_lane_fifo`` x6             4,000
-   ``tbs_merge``                    600
-   ``tbs_window``                   2,000
-   ``tbs_hist``                     3,500
-   ``tbs_event_buf``                800
-   ``tbs_search``, ``tbs_isqrt``    9,000
-   ``tbs_band``                     2,500
-   ``tbs_replay``                   2,000
-   ``tbs_downlink``                 1,500
-   ``tbs_cmd_cdc``                  700
-   ``tbs_cmd_decode``, config       3,500
-   ``tbs_frame_ctrl``               400
-   wrappers and ties                1,600
-   total                            32,100
-   logic cells, no buffers or ties  30,600
-   ``FIFO_DEPTH``                   8
-   ===============================  ==========  ==========
+   ===============================  ==========  ==========  ==========
+   Unit                             Planned     Measured    Flops
+   ===============================  ==========  ==========  ==========
+   ``tbs_lane_fifo`` x6             4,000       6,269       2,526
+   ``tbs_merge``                    600         1,356       117
+   ``tbs_window``                   2,000       1,529       301
+   ``tbs_hist``                     3,500       3,247       486
+   ``tbs_event_buf``                800         849         350
+   ``tbs_search``, ``tbs_isqrt``    9,000       8,299       1,324
+   ``tbs_band``                     2,500       2,563       565
+   ``tbs_replay``                   2,000       1,922       420
+   ``tbs_downlink``                 1,500       923         258
+   ``tbs_cmd_cdc``                  700         317         140
+   ``tbs_cmd_decode``, config       3,500       1,037       849
+   ``tbs_frame_ctrl``               400         478         200
+   wrappers                         1,600       232         20
+   logic cells, no buffers or ties  30,600      29,021      7,556
+   ===============================  ==========  ==========  ==========
+
+The wrapper line holds 198 clock gates, the synchronizers and the reset synchronizers. Tie cells
+are counted apart by the size check, so the 1,470 planned for macro pins do not appear here.
 
 2. Clocks, modes and resets
 ===========================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tbs #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

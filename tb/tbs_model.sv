@@ -6,7 +6,7 @@ package tbs_model_pkg;
 
   // ---------------------------------------------------------------- sizes
   localparam int LANES       = 6;
-  localparam int FIFO_DEPTH  = 8;
+  localparam int FIFO_DEPTH  = 12;
   localparam int HOLD_CYCLES = 448;
   localparam int RECORDS     = 2048;
   localparam int BINS        = 256;
