@@ -14,53 +14,53 @@ run that covers each one.
    ===  ============================================  ========  ============================================  ========================  ===========
    ID   Failing case                                  Severity  Fix                                           Covered by                Result
    ===  ============================================  ========  ============================================  ========================  ===========
-   R1   With the event buffer almost full, which      serious   The merge order is specified exactly (FIFO    bench run ``overflow``    not yet run
+   R1   With the event buffer almost full, which      serious   The merge order is specified exactly (FIFO    bench run ``overflow``    pass
         events are stored depends on the cycle in               latency, round robin from the lane after the
         which each lane's events reach the merge. A             last grant), and the model derives it from
         model without cycle timing cannot tell.                 the accept cycles at the ports.
-   R2   A lane enabled for the next frame discarded   serious   A lane discards at its port only while it is  bench run                 not yet run
-        its shot-0 events at the port, because they             disabled in both the applied set and the      ``lane_enable``
+   R2   A lane enabled for the next frame discarded   serious   A lane discards at its port only while it is  bench run ``frames``      pass
+        its shot-0 events at the port, because they             disabled in both the applied set and the
         arrived before the frame opened, while the              frame copy. The merge output drops by the
         model counted them. Disabling had the mirror            configuration of the event's own frame.
         fault.
-   R3   A window update of six packets that           medium    Commands write a staged set, an apply         bench run ``apply_open``  not yet run
+   R3   A window update of six packets that           medium    Commands write a staged set, an apply         bench run ``frames``      pass
         straddled a frame open left the new frame               command copies it to the applied set in one
         with three new windows and three old ones.              cycle, and frame open copies the applied
                                                                 set. The status packet carries the apply
                                                                 count.
-   R4   Forwarding-history valid bits on a gated      medium    The valid bits age every cycle on an ungated  bench run ``bank_reuse``  not yet run
+   R4   Forwarding-history valid bits on a gated      medium    The valid bits age every cycle on an ungated  bench run ``frames``      pass
         clock froze at the end of a frame and, after            clock and are cleared when a bank's clear
         the bank's clear, forwarded the old count               starts.
         into the frame that reuses the bank (58
         written instead of 1).
-   R5   A close command 100 cycles after a wrap let   serious   A close command is applied at the merge       bench run ``close_hold``  not yet run
+   R5   A close command 100 cycles after a wrap let   serious   A close command is applied at the merge       bench run ``frames``      pass
         the next frame count into a bank that was               output between events and waits for the same
         still being searched and cleared. A close               close hold as a wrap, the post-reset clear
         command during the post-reset clear had the             included.
         same fault.
-   R6   After a reset of one clock domain in the      serious   Bit 31 marks a header, which carries type     bench run ``cmd_reset``   not yet run
-        middle of a command packet, the rest of the             and length. After a reset the decoder drops
+   R6   After a reset of one clock domain in the      serious   Bit 31 marks a header, which carries type     bench runs ``cmd``,       pass
+        middle of a command packet, the rest of the             and length. After a reset the decoder drops   ``resets``
         packet was decoded as a header and wrote                words until a header, skips unknown types by
         garbage into the configuration.                         their length and writes a packet whole in
                                                                 one cycle.
-   R7   A downlink stall across a close cut the       medium    The status packet of the cut frame, with its  bench run ``stall``       not yet run
+   R7   A downlink stall across a close cut the       medium    The status packet of the cut frame, with its  bench run ``stall``       pass
         replay and also dropped the status packet               count of events not sent, goes out ahead of
         that reports the cut, so the count never                the next frame's band packets.
         left the block.
-   R8   One iterative square root for all five        medium    Five isqrt units, one per width, compute a    ``FIGURE                  not yet run
-        widths made the thresholds of beam 0 about              beam's thresholds in parallel within 12       band_latency_cycles`` in
+   R8   One iterative square root for all five        medium    Five isqrt units, one per width, compute a    ``FIGURE                  416 worst,
+        widths made the thresholds of beam 0 about              beam's thresholds in parallel within 12       band_latency_cycles`` in  goal 450
         55 cycles late, so bands were ready about               cycles.                                       every run with a close
         454 cycles after the close against 450.
-   R9   With leaf gates only and 10% of about 5,200   serious   Two levels of gating, with a branch gate for  placement and routed      not yet run
-        flops ungated, idle power was about 42% of              each unit branch enabled by a registered      power reports
-        full load and partial load about 50%. With              activity flag, at least 98% of the flops      (``scripts/power``)
+   R9   With leaf gates only and 10% of about 5,200   serious   Two levels of gating, with a branch gate for  placement and routed      1.8% idle,
+        flops ungated, idle power was about 42% of              each unit branch enabled by a registered      power reports             19.4% partial,
+        full load and partial load about 50%. With              activity flag, at least 98% of the flops      (``scripts/power``)       at placement
         every flop gated, a flat tree of 110 leaf               gated, and an idle budget of 10%.
         gates still gave about 17% at idle.
-   R10  The macro columns were as wide as the macros  medium    The logic strips give up the halo width       CI floorplan check        not yet run
+   R10  The macro columns were as wide as the macros  medium    The logic strips give up the halo width       CI floorplan check        pass
         (686 um for 685.49 um, 785 um for 784.48                (west strip to 240 um, centre column 965.5
         um), so the 20 um halos did not fit and                 to 1,360 um, east strip from 2,184.5 um).
         cells would abut the macros.
-   R11  The cell table left out the tie cells on      minor     The wrapper line carries 1,600 cells, and     first synthesis count     not yet run
+   R11  The cell table left out the tie cells on      minor     The wrapper line carries 1,600 cells, and     first synthesis count     29,021
         about 1,470 macro pins and about 110 clock              the size comparison counts logic cells
         gates, and said nothing of the hold cells on            without buffers and ties. Hold repair is
         about 900 macro inputs.                                 planned at 1,000 to 1,800 cells.
@@ -75,28 +75,33 @@ bands and the downlink. Its findings and the fixes decided for them are listed i
    ==  ============================================  ========  ============================================  ========================  ===========
    ID  Failing case                                  Severity  Fix                                           Covered by                Result
    ==  ============================================  ========  ============================================  ========================  ===========
-   S1  Shot 50 on lane 0 and shot 51 on lane 1 were  serious   The merge grants only lane heads of the       bench run ``random``,     not yet run
+   S1  Shot 50 on lane 0 and shot 51 on lane 1 were  serious   The merge grants only lane heads of the       bench run ``random``,     pass
        interleaved by the round robin. The shot-50             oldest shot, counted modulo 200 from the      directed case
        event after a shot-51 event looked like a               current shot. The front end presents the      ``shot_interleave``
        wrap and closed the frame early.                        shots in order.
-   S2  A downlink stall across a frame close let     serious   At a close the older frame's unsent band and  bench run ``stall``       not yet run
+   S2  A downlink stall across a frame close let     serious   At a close the older frame's unsent band and  bench run ``stall``       pass
        the next frame overwrite band packets of the            event packets are dropped and counted, and
        previous one that had not been sent.                    its status packet is kept in a two-entry
                                                                status queue. When the queue is full, whole
                                                                frames' status is dropped, and the gap in
                                                                frame numbers at the next status packet
                                                                gives their number.
-   S3  A close command at the end of a frame,        medium    A close command clears the stored previous    bench run ``close_hold``  not yet run
+   S3  A close command at the end of a frame,        medium    A close command clears the stored previous    bench run ``frames``      pass
        followed by the next frame's shot 0, closed             shot index, so the next legal event only
        a second and empty frame.                               opens a frame. A close command with no frame
                                                                open does nothing else.
-   S4  A fifth band in one beam was undefined, and   serious   When a fifth band would result, the two       bench run ``random``,     not yet run
+   S4  A fifth band in one beam was undefined, and   serious   When a fifth band would result, the two       bench run ``random``,     pass
        the band dropped could be the one holding               neighbouring bands with the smallest gap are  directed case
        the ground return.                                      joined, the lower pair on a tie, so every     ``five_bands``
                                                                flagged bin stays inside a band.
-   S5  Events that paused and resumed at a higher    medium    An open frame is also closed when no legal    bench run ``idle``        not yet run
+   S5  Events that paused and resumed at a higher    medium    An open frame is also closed when no legal    bench run ``idle``        pass
        shot index never wrapped, so two frames were            event has left the merge for the frame
        counted as one.                                         timeout, which is set by command and counted
                                                                on the core clock.
    ==  ============================================  ========  ============================================  ========================  ===========
 
+
+The results come from the sign-off bench check on the RTL with ``FIFO_DEPTH`` 12, in which all
+twelve runs pass, from the power script on the placed trial netlist (typical corner, before the
+clock tree, so an estimate until the routed measurement), and from the hierarchical synthesis
+count recorded in the Fecamp-TBS Design Plan, section 1.2.
