@@ -44,7 +44,7 @@ Port               Dir   Width  Clock      Function
 ``scan_out``       out   8      .          Scan chain outputs
 =================  ====  =====  =========  =================================================
 
-The parameter ``FIFO_DEPTH`` sets the depth of each lane FIFO. It is 8 and may be set from 4 to
+The parameter ``FIFO_DEPTH`` sets the depth of each lane FIFO. It is 12 and may be set from 4 to
 12. ``scan_en`` and ``test_mode`` must be low in functional operation.
 
 3. Event lanes and merge

@@ -41,10 +41,13 @@ Replay cut                             Band packets sent are a prefix of the lis
                                        sent are the in-band records among the first
                                        stored - ``cut``, ``cut`` equals the stored count when band
                                        packets are missing, and a cut needs a later close
+Band latency                           The first packet of a frame is accepted at most 450
+                                       cycles after the close, when ``dl_ready`` was high from
+                                       the close to that packet
 ``dl_valid`` and ``dl_data``           Held unchanged until the packet is accepted
 ``ev_ready``                           Low in reset and for 384 to 420 cycles after ``rst_n``
                                        rises, then high exactly when the lane discards or its
-                                       FIFO holds fewer than 8 events
+                                       FIFO holds fewer than ``FIFO_DEPTH`` (12) events
 Lane accepts                           No accept in reset, during the clear or into a full FIFO
 ``cmd_ready``                          Low while either reset is asserted
 Apply count                            Exact, except after an APPLY word that a reset may have
@@ -129,8 +132,8 @@ Run                         Stimulus and checks                                 
                             in the middle of the event packets of frame 2 until frame
                             3 closes, then at 40%
 ``test=saturation``         65,636 events in bin 100 of beam 2 and none elsewhere in     .
-                            the beam, then ``thresholds`` on beam 3 at an *m* near
-                            1,100
+                            the beam, then ``boundaries`` on all six beams, with
+                            555,592 events on beam 1 in one frame
 ==========================  ==========================================================  ==========
 
 In ``test=saturation`` the beam total is 65,636, so *m* is 4,102 and the width-1 threshold is
@@ -149,8 +152,33 @@ for each of four widths. Their sums are ceil(*T* / 16) and one count less, compu
 that the blocks themselves give, K is between 128 and 255 for all widths, and the guard is 0.
 One step in the square root moves *T* by K / 4 in Q.4, which is at least two counts, so the
 bands show an error of one in any of the five square roots. In ``test=random`` *m* lies between
-about 16 and 60 on all six beams. In ``test=saturation`` beam 3 alone carries about 21,000
-events, so that the upper digits of the square roots of widths 2 to 16 are exercised.
+about 16 and 60 on all six beams.
+
+In ``boundaries`` every beam holds such a pair of blocks for all five widths, at an *m* that is
+set exactly. A block of *w* bins starts every 17 bins from bin 8, in the width order 1, 2, 1, 4,
+2, 8, 4, 16, 8, 16, where the first block of each width is the one at ceil(*T* / 16). The other
+bins share the rest of a beam total of 16 *m* + 8 evenly. K is 255 for all widths and the guard
+is 0. A block flags only its own window, so every beam expects the bands 8 to 27 (the blocks of
+widths 1 and 2, joined across the smallest gap), 63 to 66, 103 to 110 and 149 to 164. A step in
+a square root moves *T* by at least 63 in Q.4, and any error of 16 in *T* removes a band or adds
+a run. The *m* of each beam and the roots that it gives are listed below.
+
+====  ======  ========  ==================================
+Beam  *m*     Events    ``isqrt(m*w)`` for w = 1 to 16
+====  ======  ========  ==================================
+0     256     4,104     16, 22, 32, 45, 64
+1     34,724  555,592   186, 263, 372, 527, 745
+2     2,128   34,056    46, 65, 92, 130, 184
+3     1,120   17,928    33, 47, 66, 94, 133
+4     8,400   134,408   91, 129, 183, 259, 366
+5     96      1,544     9, 13, 19, 27, 39
+====  ======  ========  ==================================
+
+Beam 1 takes *m* over 32,768, where the width-2 root reaches 256 and the roots of widths 8 and 16
+reach 512, so every root unit sets the highest digit that its width can reach. The other values set the middle
+digits and remainders of the pipelined square root, which stay at zero for the small *m* of the
+random runs. The frame takes about 750,000 cycles, and ``test=saturation`` is therefore the
+longest run, at about 10 s of the bench's 15 to 18 s in Verilator.
 
 5. Figures
 ==========
@@ -165,13 +193,14 @@ Figure                      Meaning
                             the accept cycles, and exact ``ev_ready`` checks on full FIFOs tie
                             them to the design. It is 1.0000 only if the merge never idles
                             while a FIFO holds an event
-``band_latency_cycles``     Worst number of cycles from the edge that accepted the closing
-                            event (or the decode of a close command, or the timeout) to the
-                            acceptance of the frame's first packet. Frames with ``dl_ready``
-                            low in that time and frames whose close the close hold delayed
-                            are left out. Printed by every run with a close
-``close_latency_cycles``    The same, counted from the cycle in which the close was applied
-                            at the merge output
+``band_latency_cycles``     Worst number of cycles from the edge at which the close takes
+                            effect at the merge output (the closing event leaves the merge,
+                            or a pending close is applied) to the acceptance of the frame's
+                            first packet. Frames with ``dl_ready`` low in that time are left
+                            out. Printed by every run with a close
+``accept_latency_cycles``   The same, counted from the edge that accepted the closing event
+                            at its lane port, so it includes the event's FIFO residence. Frames
+                            whose close the close hold delayed are also left out
 ``workload_start_ns``,      Steady window of ``test=workload``
 ``workload_end_ns``
 ``idle_start_ns``,          Idle window of ``test=idle``
@@ -180,19 +209,53 @@ Figure                      Meaning
 ``partial_end_ns``
 ==========================  ===================================================================
 
-6. Limits
+The model applies a close command in the first core cycle after its last word was accepted at
+the command port, while the design applies it after the crossing. For such a frame both latency
+figures are therefore a few cycles high. A frame timeout is pending from cycle *g* + 256 x
+``timeout`` + 1 as specified, so the figure is exact for it.
+
+6. Mutants
+==========
+
+``signoff run --only mutants`` with the default draw catches 25 of the 30 mutants drawn over all
+modules (the bar is 26), with one more set aside, and 18 of the 20 drawn in control logic (the
+bar is 14). Both square root mutants of that draw are caught by ``boundaries``. The survivors are
+listed below. None of them changes a port in any run at the stated clocks.
+
+======================================================  ==========================================
+Survivor                                                Reason it is not seen
+======================================================  ==========================================
+``u_frame_ctrl.done_m`` never reset                     Written at every frame close, before the
+                                                        search or a band packet reads it
+``u_cmd_decode.thresh_write`` never reset               Its own value enables its clock, so the
+                                                        first edge after reset clears it while the
+                                                        staged set is still in reset
+``lane_fifo[1].u_fifo.head_entry`` never reset          Read only while ``head_valid`` is set, and
+                                                        loaded from the input while it is clear
+``u_replay.tag2_valid`` never reset                     The first replay clock after reset is the
+                                                        frame close, which clears the word buffer
+Test pin of the branch clock gate of lane 1 stuck at 1  The branch clock then runs every cycle,
+                                                        which changes power and not function
+``u_read_running_sync.q`` stuck at 1 (control)          The core side leaves reset before the
+                                                        command side at the stated clocks, so the
+                                                        early ``cmd_ready`` is never seen
+``cursor_record`` bit 11 stuck at 0 (control)           Only the value after the last of 2,048
+                                                        records has bit 11 set, and it is unused
+======================================================  ==========================================
+
+7. Limits
 =========
 
 The following are not checked.
 
-* The order of a command against events within 32 cycles, the exact cycle of a frame timeout,
-  and the exact point of a replay cut, which the specification leaves free.
+* The order of a command against events within 32 cycles and the exact point of a replay cut,
+  which the specification leaves free.
+* The exact cycle of a frame timeout, because no run offers an event near it.
 * The status queue overflow, because no run stalls the downlink across more than one close.
 * An APPLY and a frame open in the same cycle.
 * Beam totals and *m* at saturation, which need over a million events in a frame, and frame
   numbers above 25.
-* The top digit of the square roots, which needs an *m* of 8,192 or more for widths 2 to 8. For
-  width 16 it needs 4,096, which only the saturated beam reaches, where no threshold is seen.
 * A close command with no frame open followed by a close within 448 cycles, because the
   specification does not say whether that close starts a hold.
-* ``FIFO_DEPTH`` other than 8, because the ``ev_ready`` check assumes the default.
+* ``FIFO_DEPTH`` other than 12. The model's ``FIFO_DEPTH`` must equal the design's, because the
+  ``ev_ready`` check is exact.

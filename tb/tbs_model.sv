@@ -5,13 +5,14 @@
 package tbs_model_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int LANES       = 6;
-  localparam int FIFO_DEPTH  = 12;
-  localparam int HOLD_CYCLES = 448;
-  localparam int RECORDS     = 2048;
-  localparam int BINS        = 256;
-  localparam int WIDTHS      = 5;
-  localparam int SHOTS       = 200;
+  localparam int LANES        = 6;
+  localparam int FIFO_DEPTH   = 12;
+  localparam int HOLD_CYCLES  = 448;
+  localparam int RECORDS      = 2048;
+  localparam int BINS         = 256;
+  localparam int WIDTHS       = 5;
+  localparam int SHOTS        = 200;
+  localparam int BAND_LATENCY = 450;
 
   // A lane whose port discard state changes at a frame open may act on
   // the new state up to this many cycles late, so its ready is not
@@ -70,8 +71,8 @@ package tbs_model_pkg;
   class tbs_frame;
     int unsigned seq;
     bit [7:0]    number;
+    longint      accept_cycle;
     longint      close_cycle;
-    longint      applied_cycle;
     bit          held;
     bit [15:0]   m [LANES];
     int unsigned count [LANES][BINS];
@@ -225,9 +226,10 @@ package tbs_model_pkg;
     int unsigned accepted_events;
     int unsigned discarded_events;
     int unsigned held_cycles;
-    longint      latency_max;
-    longint      close_latency_max;
-    int unsigned latency_count;
+    longint      band_latency_max;
+    int unsigned band_latency_count;
+    longint      accept_latency_max;
+    int unsigned accept_latency_count;
     longint      last_dl_low;
 
     function new(string run_name);
@@ -249,9 +251,10 @@ package tbs_model_pkg;
       accepted_events = 0;
       discarded_events = 0;
       held_cycles = 0;
-      latency_max = 0;
-      close_latency_max = 0;
-      latency_count = 0;
+      band_latency_max = 0;
+      band_latency_count = 0;
+      accept_latency_max = 0;
+      accept_latency_count = 0;
       core_reset();
     endfunction
 
@@ -488,7 +491,7 @@ package tbs_model_pkg;
       end
 
       // frame timeout
-      if (frame_open && frame_cfg.timeout != 0 && t - last_legal >= longint'(frame_cfg.timeout) * 256)
+      if (frame_open && frame_cfg.timeout != 0 && t - last_legal > longint'(frame_cfg.timeout) * 256)
         pending_close = 1;
 
       // merge
@@ -657,15 +660,15 @@ package tbs_model_pkg;
       close_held = 0;
     endfunction
 
-    function void close_frame(longint t, longint latency_start);
+    function void close_frame(longint t, longint accepted);
       tbs_frame frame;
       frame = new();
       if (verbose)
         $display("%s %0d: frame %0d closes with %0d records", name, t, frame_number, stored);
       frame.seq = closes;
       frame.number = frame_number;
-      frame.close_cycle = latency_start;
-      frame.applied_cycle = t;
+      frame.accept_cycle = accepted;
+      frame.close_cycle = t;
       frame.held = close_held;
       close_held = 0;
       frame.apply_count = frame_apply_count;
@@ -813,12 +816,18 @@ package tbs_model_pkg;
       frame = frames[0];
       if (!frame.started) begin
         frame.started = 1;
-        if (last_dl_low < frame.close_cycle && !frame.held) begin
-          latency_count++;
-          if (t - frame.close_cycle > latency_max)
-            latency_max = t - frame.close_cycle;
-          if (t - frame.applied_cycle > close_latency_max)
-            close_latency_max = t - frame.applied_cycle;
+        if (last_dl_low < frame.close_cycle) begin
+          band_latency_count++;
+          if (t - frame.close_cycle > band_latency_max)
+            band_latency_max = t - frame.close_cycle;
+          if (t - frame.close_cycle > BAND_LATENCY)
+            packet_fail($sformatf("frame %0d: first packet %0d cycles after the close, over %0d",
+                                  frame.number, t - frame.close_cycle, BAND_LATENCY));
+        end
+        if (last_dl_low < frame.accept_cycle && !frame.held) begin
+          accept_latency_count++;
+          if (t - frame.accept_cycle > accept_latency_max)
+            accept_latency_max = t - frame.accept_cycle;
         end
       end
       may_cut = closes > frame.seq + 1;

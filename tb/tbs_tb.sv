@@ -617,12 +617,12 @@ module tbs_tb;
 
   // ---------------------------------------------------------------- figures and end
   task automatic print_latency();
-    if (model.latency_count > 0) begin
-      $display("FIGURE band_latency_cycles %0d", model.latency_max);
-      $display("FIGURE close_latency_cycles %0d", model.close_latency_max);
-    end else if (model.closes > 0) begin
+    if (model.band_latency_count > 0)
+      $display("FIGURE band_latency_cycles %0d", model.band_latency_max);
+    if (model.accept_latency_count > 0)
+      $display("FIGURE accept_latency_cycles %0d", model.accept_latency_max);
+    if (model.band_latency_count == 0 && model.closes > 0)
       $display("note: no frame closed with dl_ready high until its first packet");
-    end
   endtask
 
   task automatic finish_test();
@@ -879,6 +879,78 @@ module tbs_tb;
       if (model.band_list(model.last_closed, b) != threshold_bands[b])
         bench_fail($sformatf("stimulus: threshold blocks of beam %0d gave %s, not %s", b,
                              model.band_list(model.last_closed, b), threshold_bands[b]));
+  endtask
+
+  // Each beam holds, at an exact m, a block of ceil(T / 16) counts and one a
+  // count lower for every width. Blocks rather than single-bin bumps are used
+  // because a block flags only its own window, so all ten results show within
+  // four bands: the high blocks of widths 1 and 2 are joined, and every other
+  // block adds or removes a band of its own.
+  task automatic directed_boundaries(int unsigned mean [LANES], int unsigned k);
+    int unsigned block_log  [10] = '{0, 1, 0, 2, 1, 3, 2, 4, 3, 4};
+    bit          block_high [10] = '{1, 1, 0, 1, 0, 1, 0, 1, 0, 0};
+    int unsigned first [10];
+    int unsigned sum   [10];
+    int unsigned count [BINS];
+    bit          in_block [BINS];
+    int unsigned width;
+    int unsigned position;
+    int unsigned rest;
+    int unsigned background;
+    int unsigned events;
+    string       expected;
+    gap_pct = 0;
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 600000 + 1000 * b, 0);
+    put_thresh(k, k, k, k, k);
+    put_control(6'h3F, 0, 0);
+    put_apply();
+    put_close();
+    issue();
+    for (int b = 0; b < LANES; b++) begin
+
+      // blocks 17 bins apart from bin 8, so no window holds two
+      position = 8;
+      rest = 16 * mean[b] + 8;
+      for (int j = 0; j < BINS; j++)
+        in_block[j] = 0;
+      for (int n = 0; n < 10; n++) begin
+        width = 1 << block_log[n];
+        first[n] = position;
+        sum[n] = (threshold(mean[b], k, block_log[n]) + 15) / 16 - (block_high[n] ? 0 : 1);
+        for (int j = 0; j < int'(width); j++) begin
+          count[position + j] = sum[n] / width + (j < int'(sum[n] % width) ? 1 : 0);
+          in_block[position + j] = 1;
+        end
+        rest -= sum[n];
+        position += width + 17;
+      end
+
+      // the rest spread evenly, which sets the beam total to 16 m + 8
+      background = BINS - 62;
+      for (int j = 0, n = 0; j < BINS; j++)
+        if (!in_block[j]) begin
+          count[j] = rest / background + (n < int'(rest % background) ? 1 : 0);
+          n++;
+        end
+
+      events = 0;
+      for (int j = 0; j < BINS; j++)
+        events += count[j];
+      for (int j = 0, n = 0; j < BINS; j++)
+        for (int c = 0; c < int'(count[j]); c++, n++)
+          source[b].push(event_at(b, (n * 200) / events, j), epoch_next + (n * 200) / events, 0);
+      expected = $sformatf("[%0d,%0d][%0d,%0d][%0d,%0d][%0d,%0d]", first[0], first[1] + 1,
+                           first[3], first[3] + 3, first[5], first[5] + 7, first[7], first[7] + 15);
+      threshold_bands[b] = expected;
+    end
+    epoch_next += 200;
+    close_frame();
+    for (int b = 0; b < LANES; b++)
+      if (model.last_closed.m[b] != mean[b] || model.band_list(model.last_closed, b) != threshold_bands[b])
+        bench_fail($sformatf("stimulus: boundary blocks of beam %0d gave m %0d and %s, not m %0d and %s", b,
+                             model.last_closed.m[b], model.band_list(model.last_closed, b), mean[b],
+                             threshold_bands[b]));
   endtask
 
   task automatic test_random();
@@ -1330,8 +1402,9 @@ module tbs_tb;
 
   // ---------------------------------------------------------------- saturation
   task automatic test_saturation();
+    int unsigned deep_mean [LANES];
     startup();
-    cycle_limit = 100000;
+    cycle_limit = 1000000;
     put_window(2, 5000, 0);
     put_apply();
     issue();
@@ -1348,8 +1421,9 @@ module tbs_tb;
         || model.last_closed.overflow != 4095)
       bench_fail("stimulus: the saturated bin did not give m 4102 and one band 84 to 116");
 
-    // thresholds at an m near 1,100, where the square roots use their upper digits
-    directed_thresholds(6'h08, 68, 72, 0);
+    // threshold boundaries from m 96 to m 34,724, which takes 555,592 events on beam 1
+    deep_mean = '{256, 34724, 2128, 1120, 8400, 96};
+    directed_boundaries(deep_mean, 8'hFF);
     drain();
     print_latency();
   endtask
@@ -1397,8 +1471,8 @@ module tbs_tb;
 
   // ---------------------------------------------------------------- watchdog
   initial begin
-    #(5.0e6);
-    bench_fail("watchdog: 5 ms of simulated time");
+    #(10.0e6);
+    bench_fail("watchdog: 10 ms of simulated time");
     finish_test();
   end
 
