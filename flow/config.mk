@@ -11,9 +11,9 @@ FLOW_DIR    := $(TBS_ROOT)/flow
 DESIGN_JSON ?= $(TBS_ROOT)/design.json
 
 # ---------------------------------------------------------------- libraries
-KIT_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_DIR   = $(KIT_DIR)/sg13g2_sram
-MACROS     = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR = $(KIT_DIR)/sg13g2_sram
+MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS  = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
@@ -53,24 +53,29 @@ export KEEPOUT_UM         = 200
 export MACRO_HALO_UM      = 20
 export REMOVE_ABC_BUFFERS = 1
 
-# Pins are placed with the floorplan, so the flow's own pin step keeps them.
-export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
-export LOAD_ADDITIONAL_FILES  = 0
-export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
-export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
-export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
-export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
-export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+# Pins are placed with the floorplan, which makes the flow's own pin step
+# keep them. The pad files that the kit's settings add for a footprint
+# script are not wanted in a block.
+export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY         = 0.60
-export GPL_TIMING_DRIVEN     = 0
+export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export SCAN_CHAINS           = 8
+
+# Timing-driven placement stays off with scan replacement on this kit.
+export GPL_TIMING_DRIVEN      = 0
+export SCAN_CHAINS            = 8
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/global_connect.tcl
 
 # ---------------------------------------------------------------- clock tree
+# Liberty's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
@@ -80,4 +85,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # ---------------------------------------------------------------- routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Decap cells beside routed Metal1 break the kit's M1.b rule.
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

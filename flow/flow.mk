@@ -34,7 +34,8 @@ FINAL_INPUTS     = $(FLOW_ROOT)/flow/config.mk
 # dates are not used, because every checkout lays the files anew.
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@new=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash,/dev/null); sha256sum $(3) | cut -c1-64; } \
+	@sums=$$(sha256sum $(3)) || { echo "$(1): an input is missing"; exit 1; }; \
+	new=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash,/dev/null); echo "$$sums" | cut -c1-64; } \
 	         | sha256sum | cut -c1-64 ); \
 	old=$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null || true); \
 	if [ "$$new" = "$$old" ] && [ -f $(FLOW_RESULTS)/$(4) ]; then \
@@ -104,7 +105,7 @@ check-placed: place
 
 check-floorplan: place
 	@mkdir -p $(CHECK_DIR)
-	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	@CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(OPENROAD_CHECK) $(FLOW_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/check_floorplan.log \
 	  | grep -E '^(PASS|FAIL|CHECK)'
 
@@ -147,17 +148,17 @@ ci-flow: check-placed check-floorplan
 	@tail -1 $(CHECK_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
 
 # ---------------------------------------------------------------- reports
-# Timing of the placed block, and of the block with its clock tree, in each
+# Timing of the block after placement, the clock tree and routing, in each
 # sign-off mode, failing endpoints by module, and a trial global route for
-# congestion.
+# congestion before routing.
 REPORT_DIR = $(FLOW_WORK)/report/$(FLOW_VARIANT)
 
-.PHONY: report-place report-cts synth-stat
+.PHONY: report-place report-cts report-final synth-stat
 
 define report_stage
 	@mkdir -p $(REPORT_DIR)/$(1)
 	@for mode in func shift; do \
-	  REPORT_ODB=$(FLOW_RESULTS)/$(2) REPORT_MODE=$$mode REPORT_DIR=$(REPORT_DIR)/$(1) REPORT_TREE=$(3) \
+	  REPORT_ODB=$(FLOW_RESULTS)/$(2) REPORT_MODE=$$mode REPORT_DIR=$(REPORT_DIR)/$(1) REPORT_TREE=$(3) $(4) \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(1)_$$mode \
 	    > $(REPORT_DIR)/$(1)/report_$$mode.log 2>&1 || exit 1; \
 	done
@@ -171,6 +172,9 @@ report-place: place
 report-cts: cts
 	$(call report_stage,cts,4_cts.odb,1)
 
+report-final: final
+	$(call report_stage,final,6_final.odb,1,REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef)
+
 # Hierarchical synthesis for the cell count by module only; the flow itself
 # synthesizes flat.
 synth-stat:
@@ -182,3 +186,18 @@ synth-stat:
 	STAT_REPORT=$(REPORT_DIR)/cells_by_module.txt TMPDIR=/tmp \
 	  yosys -q -c $(FLOW_ROOT)/flow/synth_stat.tcl -l $(REPORT_DIR)/synth_stat.log
 	@cat $(REPORT_DIR)/cells_by_module.txt
+
+# ---------------------------------------------------------------- picture
+# Floorplan picture of a database: macros, blockages, pins, and registers
+# coloured by their top-level instance.
+PICTURE_ODB ?= $(PLACED_ODB)
+PICTURE_OUT ?= $(FLOW_WORK)/pictures/$(FLOW_VARIANT)/place.png
+
+.PHONY: picture
+
+picture:
+	@mkdir -p $(dir $(PICTURE_OUT))
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=$(PICTURE_OUT:.png=.txt) \
+	  $(OPENROAD_CHECK) $(FLOW_ROOT)/flow/picture_dump.tcl > $(PICTURE_OUT:.png=.log) 2>&1
+	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd dump=$(PICTURE_OUT:.png=.txt) \
+	  -rd out=$(PICTURE_OUT) -rd width=1000

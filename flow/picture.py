@@ -10,7 +10,8 @@ layout.dbu = 0.01
 top = layout.create_cell("tbs")
 
 palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2",
-           "#17becf", "#bcbd22", "#7f7f7f", "#393b79", "#637939", "#8c6d31", "#843c39"]
+           "#17becf", "#bcbd22", "#393b79", "#637939", "#8c6d31", "#843c39", "#7b4173",
+           "#3182bd", "#e6550d", "#31a354", "#756bb1", "#636363"]
 styles = {}
 
 def layer_for(name, colour, fill=True):
@@ -24,6 +25,7 @@ def add(name, colour, x0, y0, x1, y1, fill=True):
     top.shapes(layer_for(name, colour, fill)).insert(box)
 
 groups = []
+centres = {}
 with open(dump) as lines:
     for line in lines:
         words = line.split()
@@ -46,15 +48,32 @@ with open(dump) as lines:
                 if group not in groups:
                     groups.append(group)
                 add("reg " + group, palette[groups.index(group) % len(palette)], *words[2:6])
+                x = (float(words[2]) + float(words[4])) / 2
+                y = (float(words[3]) + float(words[5])) / 2
+                sums = centres.setdefault(group, [0.0, 0.0, 0])
+                sums[0] += x
+                sums[1] += y
+                sums[2] += 1
+
+# each register group is named at the centre of its registers
+labels = layer_for("labels", "#000000")
+for group, (x, y, count) in centres.items():
+    if count >= 20:
+        label = pya.DText(group, x / count, y / count)
+        label.halign = 1
+        label.valign = 1
+        top.shapes(labels).insert(label)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "40")
+view.set_config("text-color", "#000000")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-order = ["logic", "blockage", "macro"] + ["reg " + g for g in groups] + ["pin", "core", "die"]
+order = ["logic", "blockage", "macro"] + ["reg " + g for g in groups] + ["pin", "core", "die", "labels"]
 for name in order:
     if name not in styles:
         continue

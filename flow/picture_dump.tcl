@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
     puts $out "macro [box_um [$inst getBBox]]"
   } elseif {![$master isFiller]} {
     set group logic
-    if {[$master isSequential]} {
+    if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_df* [$master getName]]} {
       set group [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
       regsub {\[\d+\]$} $group {} group
+      regsub {^u_} $group {} group
     }
     puts $out "cell $group [box_um [$inst getBBox]]"
   }

@@ -3,8 +3,9 @@
 # ============================================================================
 # Run through the flow's 'run' target, with REPORT_ODB, REPORT_MODE (func or
 # shift), REPORT_DIR and REPORT_TREE (1 once the clock tree is built) set.
-# Setup is reported at the slow corner and hold at the fast one, on
-# placement parasitics, with the sign-off constraints of the mode.
+# Setup is reported at the slow corner and hold at the fast one, with the
+# sign-off constraints of the mode, on the parasitics of REPORT_SPEF if it
+# is set and on placement estimates otherwise.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,7 +16,11 @@ set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
 set ::clock_tree_built $::env(REPORT_TREE)
 read_sdc $::env(TBS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- timing
 set prefix $::env(REPORT_DIR)/$::env(REPORT_MODE)
@@ -28,6 +33,7 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $prefix.paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $prefix.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.electrical.txt
 
 # endpoints by the module of their register
 set by_module [dict create]
@@ -48,7 +54,7 @@ if {$::env(REPORT_TREE)} {
 }
 
 # ---------------------------------------------------------------- congestion
-if {$::env(REPORT_MODE) eq "func"} {
+if {$::env(REPORT_MODE) eq "func" && ![info exists ::env(REPORT_SPEF)]} {
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 }

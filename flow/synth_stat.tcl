@@ -3,7 +3,8 @@
 # ============================================================================
 # yosys -c flow/synth_stat.tcl, with STAT_FILES (the RTL), STAT_LIBERTY (the
 # slow standard cells), STAT_MACROS (the macros' Liberty) and STAT_REPORT set.
-# The count leaves out buffers and tie cells, as sign-off counts logic cells.
+# The count leaves out buffers and tie cells, as sign-off counts logic cells,
+# and gives each module's cells summed over its instances.
 
 yosys -import
 
@@ -34,38 +35,40 @@ opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 # ---------------------------------------------------------------- count
-# Local logic cells of each module, times the instances of that module under
-# the top, which hierarchy -top counts through the design.
-proc local_count {module pattern} {
-  return [llength [tee -q -s result.string select -list "$module/t:$pattern"]]
-}
+# The front end gives every instance a module of its own, named after the
+# module and the instance path (tbs_sync$tbs.u_cmd_cdc.u_read_pointer_sync),
+# so the local counts of the copies add up by module.
+package require json
+tee -q -o $::env(STAT_REPORT).json stat -json
+set channel [open $::env(STAT_REPORT).json]
+set stat [json::json2dict [read $channel]]
+close $channel
 
-set modules [lsort [tee -q -s result.string select -list-mod =*]]
-set instances [dict create tbs 1]
-set pending {tbs}
-while {[llength $pending]} {
-  set parent [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach module $modules {
-    if {$module eq $parent} continue
-    set uses [llength [tee -q -s result.string select -list "$parent/t:$module"]]
-    if {$uses == 0} continue
-    dict incr instances $module [expr {$uses * [dict get $instances $parent]}]
-    lappend pending $module
+set cells  [dict create]
+set flops  [dict create]
+set copies [dict create]
+dict for {name module} [dict get $stat modules] {
+  set base [lindex [split [string trimleft $name \\] \$] 0]
+  dict incr copies $base
+  dict incr cells $base 0
+  dict incr flops $base 0
+  if {![dict exists $module num_cells_by_type]} continue
+  dict for {type count} [dict get $module num_cells_by_type] {
+    if {![string match sg13g2_* $type]} continue
+    if {[string match sg13g2_buf_* $type] || [string match sg13g2_tie* $type]} continue
+    dict incr cells $base $count
+    if {[string match sg13g2_dfrbp* $type]} { dict incr flops $base $count }
   }
 }
 
 set report [open $::env(STAT_REPORT) w]
-puts $report [format "%-20s %9s %11s %7s %11s" module instances "cells each" flops "cells total"]
+puts $report [format "%-18s %9s %8s %8s" module instances flops cells]
 set total 0
 set total_flops 0
-dict for {module count} $instances {
-  set cells [expr {[local_count $module sg13g2_*] - [local_count $module sg13g2_buf_*] \
-                     - [local_count $module sg13g2_tie*]}]
-  set flops [local_count $module sg13g2_dfrbpq_*]
-  set total [expr {$total + $cells * $count}]
-  set total_flops [expr {$total_flops + $flops * $count}]
-  puts $report [format "%-20s %9d %11d %7d %11d" $module $count $cells $flops [expr {$cells * $count}]]
+foreach base [lsort [dict keys $cells]] {
+  puts $report [format "%-18s %9d %8d %8d" $base [dict get $copies $base] [dict get $flops $base] [dict get $cells $base]]
+  incr total [dict get $cells $base]
+  incr total_flops [dict get $flops $base]
 }
-puts $report [format "%-20s %9s %11s %7d %11d" total "" "" $total_flops $total]
+puts $report [format "%-18s %9s %8d %8d" total "" $total_flops $total]
 close $report

@@ -1,0 +1,100 @@
+===================================
+Route 1 and 2: first routed layouts
+===================================
+
+Route 1 took the CTS 1 database (``FIFO_DEPTH`` 8) through global and detailed routing. Route 2
+ran the whole flow again on the RTL with ``FIFO_DEPTH`` 12 (7,375 scan flops) through routing,
+fill, extraction and the GDS (``make -f flow/flow.mk final``), and was timed with the sign-off
+constraints on the extracted SPEF (``make -f flow/flow.mk report-final``).
+
+Results
+=======
+
+Both routed without overflow and with no violation left in the detailed router. Route 2 kept one
+antenna violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 1 net violations.
+
+The flow's own timing, with the test pins free, moved little from the tree to global routing, but
+the extracted layout of route 2 missed by 2.6 ns in the functional mode. The worst path runs
+through two weak cells driving long nets between the east strip and the event-buffer registers in
+channels C and D::
+
+   8    0.531    2.732    2.152    8.551 v fanout3033/X (sg13g2_buf_1)
+   4    0.253    3.416    4.196   12.747 ^ _23116_/Y (sg13g2_nor2b_1)
+   ...
+   -2.641   slack (VIOLATED)   u_event_buf.record_count[10]$_DFF_PN0_/D
+
+.. table:: Table 1. Timing by stage, route 2
+
+   ================================  ========  ========  =========  ===========================
+   Stage and constraints             WNS (ns)  TNS (ns)  Hold (ns)  Parasitics
+   ================================  ========  ========  =========  ===========================
+   tree and repair, flow mode        -0.30     -1.95     0.05       placement estimate
+   global route and repair, flow     -0.82     -6.22     --         global-route estimate
+   final, functional mode            -2.641    -80.343   -0.103     extracted
+   final, shift mode                 3.317     0.0       -0.103     extracted
+   ================================  ========  ========  =========  ===========================
+
+On the extracted layout, 87 pins exceed Liberty's maximum slew, 13 nets its maximum capacitance
+and 8 drivers the fanout limit of 8. Global routing found a wire length of 3.40 m, and detailed
+routing laid 2.59 m. Detailed routing took 35 minutes in route 1 and 54 minutes in route 2 on six
+threads. The cell area is 868,581 um2, and the utilization without the keep-out 55.3%.
+
+Open
+====
+
+- The flow has no repair after detailed routing. The slew and capacitance misses, and with them
+  the worst setup paths, need repair on the extracted parasitics and an incremental route.
+- The timing of the flow's global-route stage and that of the extracted layout differ by 1.8 ns
+  on the worst path, so the flow's estimates are optimistic for long nets here.
+- Hold at the fast corner misses by 0.103 ns between registers of the event buffer
+  (``u_event_buf.read_done[3]`` to ``u_event_buf.last_read[3]``), whose clocks arrive 0.42 ns
+  apart. The flow's hold repair left a margin of 0.05 ns in its own mode, which the extracted
+  layout does not keep.
+
+Sign-off timing and routed power
+================================
+
+The route 2 database was copied to the variant ``route1`` and timed by the sign-off command
+(``signoff run signoff/tbs.toml -D variant=route1 --only timing``), which extracts its own
+parasitics. It reads 0.9 ns worse than the flow's report on the same worst path::
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -3.5288 ns, u_window.out_closes to
+                u_event_buf.record_count[10]; 395 of 15633 endpoints miss, by 175.2 ns in all
+                hold/func/fast_1p32V_m40C: -0.044772 ns, u_event_buf.read_done[3] to
+                u_event_buf.last_read[3]; 12 of 15624 endpoints miss
+   FAIL  electrical  slew/func/slow_1p08V_125C: 147 pins over; worst _31787_/A 6.074 ns
+                capacitance/func/slow_1p08V_125C: 30 pins over; worst _31782_/Y 639.4 fF
+                port_buffers: scan_in[2], scan_in[5], scan_in[6] meet logic with no buffer
+   FAIL  clocks  slew/func/typ_1p20V_25C: 244.86 ps (at most 150) at
+                u_event_buf.event_wen[1]/CLK; 13 of 7375 pins over
+   PASS  parasitics, corners, constrained, exceptions, sdc
+
+The window unit was placed in the east strip, beside the replay unit, while the histogram
+datapath and the event writer sit in the channels to the west and north of it, so its frame and
+record signals cross the event column on weak drivers. The next run needs the window held near
+the merge and a repair of slew and capacitance on the extracted parasitics.
+
+The power script ran on the same database with the flow's SPEF (``make check-power``, typical
+corner, activity of the three bench runs on the routed netlist, all three in one run)::
+
+   load     bench             window (ns)   internal  switching   leakage     cells    macros
+   idle     PASS            4339 to 30427     2.2132     0.9882    0.0132    3.2146    0.0029
+   partial  PASS            5931 to 89343     5.5546     2.2949    0.0133    7.8628    0.4184
+   full     PASS          11174 to 107804    21.2432     8.4597    0.0133   29.7162    5.2219
+
+.. table:: Table 2. Standard-cell power ratios, placed and routed
+
+   ================  ===========  ===========  =======  ======
+   Ratio             Placed       Routed       Limit    Plan
+   ================  ===========  ===========  =======  ======
+   idle / full       1.8%         10.8%        15%      10%
+   partial / full    19.4%        26.5%        40%      .
+   ================  ===========  ===========  =======  ======
+
+The clock tree adds most of the idle power, because the root drives the branch gates and the
+ungated flops every cycle. Both ratios meet the specification, and idle misses the plan's own
+budget of 10% by 0.8 points. These figures come from a layout that misses setup, so they are not
+yet the exit measurement.

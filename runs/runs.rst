@@ -1,0 +1,24 @@
+==========
+Flow runs
+==========
+
+Each row is one run of the flow on the full RTL and the stage it reached. Setup is the functional
+mode at the slow corner and hold the fast corner, timed with the sign-off constraints on placement
+estimates, or on extracted parasitics once the run reaches the final stage. Overflow is that of a
+global route of the database, DRC the detailed router's count. Area is the standard-cell area
+without the macros. Route 1 was not timed after routing, and the area of place-2 was not kept.
+Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, route-2 used 12.
+
+.. table:: Table 1. Runs
+
+   =======  =========  ========  ========  =========  ========  ===  ==========  ======================
+   Run      Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+   =======  =========  ========  ========  =========  ========  ===  ==========  ======================
+   place-1  placement  -4.934    -1266.2   -0.506     87,218    --   658,302     place-1-scan-order.rst
+   place-2  placement  -7.456    -2367.4   -0.503     111,045   --   --          place-1-scan-order.rst
+   place-3  placement  -3.162    -297.6    -0.395     6         --   648,100     place-1-scan-order.rst
+   cts-1    CTS        -0.368    -0.527    -0.080     468       --   754,889     cts-1.rst
+   route-1  route      --        --        --         0         0    --          route-2.rst
+   route-2  final      -2.641    -80.343   -0.103     0         0    868,581     route-2.rst
+   route-2  sign-off   -3.529    -175.2    -0.045     0         0    868,581     route-2.rst
+   =======  =========  ========  ========  =========  ========  ===  ==========  ======================

@@ -10,9 +10,9 @@ downlink packets. Configuration arrives as typed packets on a 32-bit command str
 domain. The block is one flat level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the
 slow corner.
 
-![Placed block: histogram macros left, event macros right, keep-out at the north-east](runs/place-4.png)
+![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/route-2.png)
 
-*Placement of the full RTL (FIFO_DEPTH 12) in the CI flow, cells coloured by unit.*
+*First routed layout of the full RTL (FIFO_DEPTH 12), cells coloured by unit (runs/route-2.rst).*
 
 ## Targets and results
 
@@ -22,38 +22,44 @@ are not met or not yet measured.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | -0.368 ns after the clock tree (FIFO_DEPTH 8 netlist) | `runs/cts-1.rst` |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | -3.529 ns routed, sign-off timing (-0.368 ns after the tree at FIFO_DEPTH 8) | `runs/route-2.rst`, `runs/cts-1.rst` |
+| Hold, fast corner | slack >= 0 | -0.045 ns routed | `runs/route-2.rst` |
 | Sustained throughput | >= 1.0 event/cycle | 1.0000 | bench `test=workload` |
 | Band latency after the close | <= 450 cycles | 416 worst over all runs | bench, all runs |
-| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 29,021 at FIFO_DEPTH 12 | `make -f flow/flow.mk synth-stat` |
+| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 29,021 at FIFO_DEPTH 12 | `runs/size-1.rst` |
 | Macro area | >= 1,203,000 um2 | 1,203,010 um2 | CI floorplan check |
-| Utilization without the keep-out | about 52% | 51.0% placed | CI floorplan check |
-| Idle standard-cell power | <= 15% of full load | 1.8% (placed, no tree, typical) | `make check-power` |
-| Partial-load power | <= 40% of full load | 19.4% (placed, no tree, typical) | `make check-power` |
-| Flops behind a clock gate | >= 90% | 99.4% | `make check-gating` |
-| Search datapath held outside a search | no toggles | 0 toggles on 7,795 nets | `make check-isolation` |
-| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | CI floorplan check |
+| Utilization without the keep-out | about 52% | 51.0% placed, 55.3% routed | CI floorplan check, `runs/route-2.rst` |
+| Idle standard-cell power | <= 15% of full load | 10.8% routed with SPEF (1.8% placed) | `runs/route-2.rst` |
+| Partial-load power | <= 40% of full load | 26.5% routed with SPEF (19.4% placed) | `runs/route-2.rst` |
+| Flops behind a clock gate | >= 90% | 99.4% | `runs/power-place-1.rst` |
+| Search datapath held outside a search | no toggles | 0 toggles on 7,795 nets | `runs/power-place-1.rst` |
+| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets placed | CI floorplan check |
 | TopMetal2 | nothing drawn | nothing | CI floorplan check |
 | Static IR drop | <= 2% per rail | not measured | |
-| DRC, LVS | clean | not run | |
-| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 and 17 of 20 | `make test` |
+| DRC, LVS | clean | not run (router: 0 violations, 1 antenna net) | `runs/route-2.rst` |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 | `runs/mutants-1.rst` |
 
 ## Status
 
 Closed: the specification, the design plan and the review table (`doc/`), the full-size RTL at
 FIFO_DEPTH 12, the reference model and the twelve-run testbench (all pass), constraints for the
 functional and scan-shift modes, the flow through placement with the designed floorplan, grid,
-scan replacement and stitching, and the project's own checks of power ratios, gating, isolation,
-scan shift and unknown states.
+scan replacement and stitching, a first routed layout with its GDS, and the project's own checks
+of power ratios, gating, isolation, scan shift and unknown states.
 
-Open (the mutant draw stands in `signoff/pending`; the rest has not yet been judged by a whole `signoff run`):
+Open, each stand in `signoff/pending` with its figure:
 
-- setup timing at the slow corner (0.368 ns short after the clock tree, on branch clock-gate enables),
-- the mutant draw over all modules (24 of 30 caught, bar 26),
-- routing, GDS, parasitic extraction and the whole `signoff run`, with the routed power measurement,
-  IR drop, DRC and LVS.
+- setup at the slow corner (-3.529 ns on the routed layout) and hold at the fast corner
+  (-0.045 ns), with slew, capacitance and clock-slew misses; the flow has no repair after routing,
+- the mutant draw over all modules (25 of 30 caught, bar 26; the survivors are not visible at
+  the ports).
 
-Figures in this file come from commit `163c2ad` and the runs named above.
+Not yet run: the whole `signoff run` (equivalence, gate simulation, coverage, crossings, layout,
+IR drop, DRC and LVS) and the scan shift simulation on the routed netlist. The power ratios above
+come from a layout that misses setup, so they are not the exit measurement yet.
+
+Figures in this file come from the runs named above, made on commit `1990490` and its
+predecessors named in each record.
 
 ## Tools
 
