@@ -143,7 +143,7 @@ check-placed-bad: $(SPOILED_ODB)
 # Synthesis through placement, the project's own checks, then sign-off's
 # early run, whose best verdict is SIGNOFF PARTIAL.
 ci-flow: check-placed check-floorplan
-	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(FLOW_ROOT)/build/signoff-early \
+	@signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --early $(PLACED_ODB) --out $(FLOW_ROOT)/build/signoff-early \
 	  | tee $(CHECK_DIR)/signoff_early.log
 	@tail -1 $(CHECK_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
 

@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ---------------------------------------------------------------- SRAM grid
 # The macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns, VDD! only
-# over the bottom 40 um or so. Metal5 straps of each net every 20 um cross all of them,
-# and the TopMetal1 straps above take the Metal5 straps.
+# over the 40 um or so next to the pin edge. Metal5 straps of each net every
+# 20 um cross all of them, and the TopMetal1 straps above take the Metal5
+# straps.
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
   -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0

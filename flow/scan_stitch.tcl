@@ -163,10 +163,22 @@ foreach inst $flops {
 }
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set core [$block getCoreArea]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
-  set previous [inner_input_net [$block findBTerm "scan_in\[$index\]"]]
+  # The port buffers were added while scan_in drove nothing, so each chain
+  # gets its own input buffer at the core edge beside its pin.
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set previous [inner_input_net $port]
+  if {$previous eq [$port getNet]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_net_$index"]
+    [$buffer findITerm X] connect $previous
+    $buffer setLocation [[$port getBBox] xMin] [$core yMin]
+    $buffer setPlacementStatus PLACED
+  }
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
     set q [$inst findITerm Q]
@@ -177,8 +189,9 @@ foreach chain $chains {
     puts $report "$index [$inst getName]"
   }
 
-  # scan_out is tied low in the RTL: the port moves to a new net driven
-  # from the end of the chain, and the tie is removed once it drives nothing.
+  # scan_out is tied low in the RTL: the port moves to a new net, driven by
+  # a buffer beside its pin from the end of the chain, and the tie is
+  # removed once it drives nothing.
   set port    [$block findBTerm "scan_out\[$index\]"]
   set old_net [$port getNet]
   $port disconnect
@@ -187,8 +200,7 @@ foreach chain $chains {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_driver_$index"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
-  lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [[$port getBBox] xMin] [$core yMin]
   $buffer setPlacementStatus PLACED
   if {$old_net ne "NULL"} { remove_dead $old_net }
 

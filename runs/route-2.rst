@@ -42,6 +42,16 @@ and 8 drivers the fanout limit of 8. Global routing found a wire length of 3.40 
 routing laid 2.59 m. Detailed routing took 35 minutes in route 1 and 54 minutes in route 2 on six
 threads. The cell area is 868,581 um2, and the utilization without the keep-out 55.3%.
 
+Sign-off's timing, crossing and structure checks on the routed layout
+(``signoff run signoff/tbs.toml --only crossings,structure,timing``) passed the crossings, the
+structure, the constraint checks and the corners, and found the same misses with its own RC
+corners: setup -3.529 ns at the slow corner on the same path, hold -0.045 ns at the fast corner,
+clock-pin slew of 245 ps at the typical corner on 13 registers behind the event buffer's leaf
+gates (limit 150 ps), and three scan inputs (``scan_in[2]``, ``scan_in[5]``, ``scan_in[6]``)
+without an input buffer. The port buffers are added before the chains are stitched, while the
+scan inputs drive nothing, so the stitch now puts a buffer beside each ``scan_in`` pin, and
+drives each ``scan_out`` pin from a buffer beside it.
+
 Open
 ====
 

@@ -35,6 +35,7 @@ are not met or not yet measured.
 | Search datapath held outside a search | no toggles | 0 toggles on 7,795 nets | `runs/power-place-1.rst` |
 | Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets placed | CI floorplan check |
 | TopMetal2 | nothing drawn | nothing | CI floorplan check |
+| Crossings and netlist structure | as listed in `signoff/tbs.toml` | pass on the routed layout | `runs/route-2.rst` |
 | Static IR drop | <= 2% per rail | not measured | |
 | DRC, LVS | clean | not run (router: 0 violations, 1 antenna net) | `runs/route-2.rst` |
 | Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 | `runs/mutants-1.rst` |
@@ -54,8 +55,8 @@ Open, each stand in `signoff/pending` with its figure:
 - the mutant draw over all modules (25 of 30 caught, bar 26; the survivors are not visible at
   the ports).
 
-Not yet run: the whole `signoff run` (equivalence, gate simulation, coverage, crossings, layout,
-IR drop, DRC and LVS) and the scan shift simulation on the routed netlist. The power ratios above
+Not yet run: the whole `signoff run` (equivalence, gate simulation, coverage, layout, IR drop, DRC
+and LVS; crossings, structure and timing were run on the routed layout) and the scan shift simulation on the routed netlist. The power ratios above
 come from a layout that misses setup, so they are not the exit measurement yet.
 
 Figures in this file come from the runs named above, made on commit `1990490` and its
