@@ -56,8 +56,9 @@ Open, each stand in `signoff/pending` with its figure:
   the ports).
 
 Not yet run: the whole `signoff run` (equivalence, gate simulation, coverage, layout, IR drop, DRC
-and LVS; crossings, structure and timing were run on the routed layout) and the scan shift simulation on the routed netlist. The power ratios above
-come from a layout that misses setup, so they are not the exit measurement yet.
+and LVS; crossings, structure and timing were run on the routed layout), and the scan shift
+simulation on the routed netlist. The power ratios above come from a layout that misses setup, so
+they are not the exit measurement yet.
 
 Figures in this file come from the runs named above, made on commit `1990490` and its
 predecessors named in each record.
