@@ -48,7 +48,7 @@ functional and scan-shift modes, the flow through placement with the designed fl
 scan replacement and stitching, a first routed layout with its GDS, and the project's own checks
 of power ratios, gating, isolation, scan shift and unknown states.
 
-Open, each stand in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure:
 
 - setup at the slow corner (-3.529 ns on the routed layout) and hold at the fast corner
   (-0.045 ns), with slew, capacitance and clock-slew misses; the flow has no repair after routing,
