@@ -5,8 +5,9 @@ Fecamp-TBS Project Checks
 The sign-off command checks the function, timing, layout and power of Fecamp-TBS, but it does not
 shift the scan chains, compare the idle and partial-load power with full load, count the flops
 behind clock gates or look at the operand isolation of the search unit. The project's own checks
-below cover those targets and the reset behaviour of the control outputs. Each is a Python script
-under ``scripts/`` with a target in ``scripts/checks.mk``, is run from the repository root, writes
+below cover those targets, the reset behaviour of the control outputs and the floorplan targets of
+the routed layout. Each is a Python or OpenROAD Tcl script under ``scripts/`` with a target in
+``scripts/checks.mk``, is run from the repository root, writes
 only under ``build/checks/`` and uses at most two threads. A check fails on a missing input, a
 crash, a time-out or an output line that it cannot read, as well as on a missed target.
 
@@ -206,3 +207,198 @@ this. A target succeeds only when its check fails with the expected line.
    ``check-isolation-bad``  accumulate window moved onto the first search      search nets toggle
    ``checks-bad``           all of the above
    =======================  =================================================  ======================
+
+5. Routed layout
+================
+
+Four checks hold the routed layout to the clock, keep-out, layer and size targets of the Fecamp-TBS
+Design Plan that the sign-off command does not measure. They read the final database, its SPEF and
+its GDS, and ``make check-layout`` runs them in about 80 seconds. Table 4 lists the inputs and
+limits. The file defaults point at the ``base`` variant, and ``CHECKS_RESULTS`` moves all three to
+another variant.
+
+.. table:: Table 4. Layout inputs and limits
+
+   ==========================  ========================================  ============================
+   Variable                    Default                                   Read by
+   ==========================  ========================================  ============================
+   ``FINAL_ODB``               ``6_final.odb``                           all four
+   ``FINAL_SPEF``              ``6_final.spef``                          clock tree
+   ``FINAL_GDS``               ``6_final.gds``                           TopMetal2
+   ``SDC``                     ``constraints/tbs.sdc``                   clock tree
+   ``KEEPOUT_UM``              from ``flow/config.mk`` (200)             keep-out, utilization
+   ``CLOCK_SKEW_MAX_NS``       empty                                     clock tree
+   ``CLOCK_INSERTION_MAX_NS``  empty                                     clock tree
+   ``UTILIZATION_MAX``         empty (percent)                           utilization
+   ==========================  ========================================  ============================
+
+The Fecamp-TBS Design Plan (section 2.4) gives no limit for the skew or the insertion delay of a
+whole tree, so both limits are empty and the clock tree check reports these figures without a
+verdict on them. An empty ``UTILIZATION_MAX`` does the same for utilization. Table 5 gives the
+checks.
+
+.. table:: Table 5. Layout checks
+
+   ==========================  ===================================  ======================================
+   Target                      Measures                             Passes when
+   ==========================  ===================================  ======================================
+   ``check-clocktree``         sinks of each clock, insertion       every register and macro clock pin is
+                               delay and skew at the slow corner    reached by exactly one clock, limits
+                                                                    held where set
+   ``check-clocktree-fast``    the same at the fast corner          as above
+   ``check-keepout``           instances and shapes in the          none
+                               keep-out
+   ``check-topmetal2``         shapes on TopMetal2 in the database  none in either
+                               and the GDS
+   ``check-utilization``       cell and macro area over the core    the areas can be measured, and
+                               without the keep-out                 ``UTILIZATION_MAX`` holds where set
+   ``check-layout``            all of the above
+   ==========================  ===================================  ======================================
+
+Each check prints one summary line that begins with ``CLOCKTREE``, ``KEEPOUT``, ``TOPMETAL2`` or
+``UTILIZATION`` and then ``PASS:`` or ``FAIL:``, and exits with a non-zero status on a failure.
+Logs go to ``build/checks/layout_*.log`` and work files to ``build/checks/layout/``.
+
+5.1 Clock tree
+--------------
+
+``scripts/check_clock_tree.tcl`` reads the Liberty files of one corner, the database, the SDC in
+the ``func`` mode and the SPEF in OpenROAD. The slow corner uses
+``sg13g2_stdcell_slow_1p08V_125C`` and the ``slow_1p08V_125C`` files of both macros, and the fast
+corner ``sg13g2_stdcell_fast_1p32V_m40C`` and the macros' ``fast_1p32V_m55C`` files. Both read the
+same SPEF. The script sets ``::clock_tree_built`` before it reads the SDC, so the port budgets are
+taken from the built tree, and unsets ``SDC_TEST_PINS_FREE``, so ``scan_en`` and ``test_mode`` are
+held low as in the functional mode. Every clock is then propagated.
+
+Every register clock pin and macro clock pin that the timer finds is listed in
+``clock_pins_<corner>.txt`` with its clock and insertion delay. The insertion delay counts from the
+clock edge at the port, so it includes the delay of the driving cell that the SDC places on the
+port. It is the mean of the early and late arrival of the rising edge, which cancels the 5%
+on-chip variation of the SDC. Skew is the spread of these delays, once over the registers and once
+with the macro clock pins.
+
+The database gives the expected sinks. A register is an instance of a sequential cell whose
+Liberty model has a register clock pin, which leaves out the clock gates. The macro clock pins are
+the pins of type CLOCK on the macros. Those driven only by a tie cell (``A_BIST_CLK`` and
+``B_BIST_CLK``) are test clocks and are counted apart. The check fails when a register or macro
+clock pin is reached by no clock or by more than one, when a clocked sink is missing from the
+database count, or when a limit of Table 4 is exceeded. The skew limit applies to the skew with the
+macro pins, and the insertion limit to the latest sink.
+
+5.2 Keep-out
+------------
+
+``scripts/check_keepout.tcl`` takes the keep-out as the ``KEEPOUT_UM`` square at the north-east
+corner of the core in the database. Every instance is tested, fill cells included, and every shape
+of the routed signal wires, vias and special wires of all nets. Anything that overlaps the square
+by a positive area fails the check, and a shape that only touches its edge does not. The routing
+obstructions and the placement blockage that the floorplan puts over the keep-out are not shapes
+and are not tested.
+
+5.3 TopMetal2
+-------------
+
+``scripts/check_topmetal2.py`` runs ``scripts/check_topmetal2.tcl`` in OpenROAD on the database,
+which counts the TopMetal2 shapes of the signal wires and vias, the special wires and vias, the
+block pins, the block obstructions and the pin and obstruction shapes of every cell master used.
+The script then reads the GDS with the KLayout Python module. The GDS layer number of TopMetal2 is
+read from the kit's layer map (``libs.tech/klayout/tech/sg13g2.map``), which gives layer 134 for
+its drawing, pin, fill, obstruction and text data. Shapes of every datatype on that layer are
+counted through the whole hierarchy from the top cell, macros included. One shape in either view
+fails the check.
+
+5.4 Utilization
+---------------
+
+``scripts/check_utilization.tcl`` adds the master areas of the standard cells and of the macros.
+Fill and decap cells, which are both of the LEF class CORE SPACER in the kit, are left out, and so
+would be tap and end cells, of which the kit has none. Tie, antenna, delay and buffer cells are
+counted. Utilization is the cell and macro area over the core area without the keep-out. The check
+prints the areas, the die and core outlines with their aspect ratios, and the line
+``FIGURE utilization_percent``. It passes when it can measure, and fails above ``UTILIZATION_MAX``
+when that is set.
+
+5.5 Results
+-----------
+
+The checks were run on the layout of run route-2 (``make -k check-layout
+CHECKS_RESULTS=build/flow/results/ihp-sg13g2/tbs/route1``, the copy of that database in the
+``route1`` variant). Table 6 gives the clock tree at both corners. The database holds 7,375
+registers and 12 macro clock pins, and every one is reached by exactly one clock. The 12 test clock
+pins of the macros are tied.
+
+.. table:: Table 6. Clock tree of route-2, functional mode (ns)
+
+   ===========  ======  =========  ============  =========  =========  =========  ========
+   Clock        Corner  Registers  Macro pins    Min        Mean       Max        Skew
+   ===========  ======  =========  ============  =========  =========  =========  ========
+   ``clk``      slow    7,231      12            2.490      3.279      3.589      1.099
+   ``cmd_clk``  slow    144        0             0.752      0.825      0.850      0.098
+   ``clk``      fast    7,231      12            1.132      1.484      1.784      0.651
+   ``cmd_clk``  fast    144        0             0.331      0.363      0.376      0.046
+   ===========  ======  =========  ============  =========  =========  =========  ========
+
+The macro clock pins fall inside the register spread, so the skew with them equals the register
+skew. The earliest ``clk`` sink at both corners is ``u_frame_ctrl.next_frame[0]``. The latest is
+``u_search.threshold_beam[0]`` at the slow corner and ``u_event_buf.last_read[2]`` at the fast
+corner. Table 7 gives the areas.
+
+.. table:: Table 7. Areas of route-2
+
+   ====================================  ==============  ===========
+   Item                                  Area (um2)      Instances
+   ====================================  ==============  ===========
+   standard cells                        868,580.5       40,496
+   macros                                1,203,010.2     8
+   fill and decap, not counted           1,545,504.1     431,250
+   core, 2,460.00 x 1,538.46 um          3,784,611.6
+   keep-out                              40,000.0
+   core without the keep-out             3,744,611.6
+   utilization                           55.32%
+   ====================================  ==============  ===========
+
+The die is 2,480.16 x 1,562.68 um (aspect 1.587) and the core 2,460.00 x 1,538.46 um (aspect
+1.599). The core in the database is 1.54 um lower than ``CORE_AREA`` in ``flow/config.mk``,
+because it holds a whole number of rows (407 rows of 3.78 um). The keep-out is measured from that
+edge (x 2,270.08 to 2,470.08 um, y 1,349.80 to 1,549.80 um).
+
+Table 8 gives the verdicts.
+
+.. table:: Table 8. Layout check results of route-2
+
+   =======================  ======  ===============================================================
+   Check                    Result  Summary
+   =======================  ======  ===============================================================
+   clock tree, slow         PASS    counts add up, no limits set
+   clock tree, fast         PASS    counts add up, no limits set
+   keep-out                 PASS    0 instances, 0 signal nets, 0 supply nets
+   utilization              PASS    55.32%, no limit set
+   TopMetal2                FAIL    1 database shape, 0 GDS shapes
+   =======================  ======  ===============================================================
+
+The TopMetal2 shape is the routing obstruction that the floorplan places over the keep-out on every
+routing layer, TopMetal2 included (2,270.08, 1,349.80 to 2,480.16, 1,562.68 um). It draws nothing
+in the GDS, where layer 134 is absent, but it reserves TopMetal2 over the corner in the database.
+
+5.6 Failure on a bad input
+--------------------------
+
+Table 9 lists the failure targets of the layout checks, which ``make check-layout-bad`` runs
+together. The spoiled databases are written by ``scripts/spoil_layout.tcl`` into
+``build/checks/layout_bad/``. Each target succeeded on route-2.
+
+.. table:: Table 9. Layout failure targets
+
+   =========================  ==================================================  =====================
+   Target                     Spoiled input                                       Expected failure
+   =========================  ==================================================  =====================
+   ``check-clocktree-bad``    clock pin of the first scan flop by name            ``1 of 7375
+                              disconnected                                        registers reached
+                                                                                  by no clock``
+   ``check-keepout-bad``      one ``sg13g2_nand2_1`` moved to the middle of the   ``1 instances, 1
+                              keep-out and a new net with a 40 um Metal3          signal nets``
+                              segment across it
+   ``check-topmetal2-bad``    GDS copy with a 40 x 40 um rectangle on 134/0       ``GDS 1 shapes``
+                              at the centre of the top cell
+   ``check-utilization-bad``  ``UTILIZATION_MAX`` of 10%                          ``above 10%``
+   =========================  ==================================================  =====================

@@ -44,7 +44,10 @@ endef
 
 .PHONY: checks checks-bad check-netlist check-cells check-cells-bad check-compare check-compare-bad \
         check-gating check-gating-bad check-scan check-scan-bad check-xcheck check-xcheck-bad \
-        check-power check-power-bad check-isolation check-isolation-bad
+        check-power check-power-bad check-isolation check-isolation-bad \
+        check-layout check-layout-bad check-clocktree check-clocktree-fast check-clocktree-bad \
+        check-keepout check-keepout-bad check-topmetal2 check-topmetal2-bad \
+        check-utilization check-utilization-bad
 
 checks: check-cells check-compare check-gating check-scan check-xcheck check-power check-isolation
 
@@ -116,3 +119,92 @@ check-isolation:
 check-isolation-bad:
 	$(call run_bad_check,isolation_bad,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT) --spoil \
 	  --work $(CHECKS_DIR)/isolation_bad,^ISOLATION FAIL: accumulate: [0-9]+ search nets toggle)
+
+# ---------------------------------------------------------------- routed layout
+# The layout checks read the routed database, its SPEF and its GDS. Limits
+# left empty are reported without a verdict.
+FINAL_ODB              ?= $(CHECKS_RESULTS)/6_final.odb
+FINAL_SPEF             ?= $(CHECKS_RESULTS)/6_final.spef
+FINAL_GDS              ?= $(CHECKS_RESULTS)/6_final.gds
+KEEPOUT_UM             ?= $(shell sed -n 's/^export *KEEPOUT_UM *= *//p' flow/config.mk)
+CLOCK_SKEW_MAX_NS      ?=
+CLOCK_INSERTION_MAX_NS ?=
+UTILIZATION_MAX        ?=
+
+LAYOUT_DIR      = $(CHECKS_DIR)/layout
+LAYOUT_BAD_DIR  = $(CHECKS_DIR)/layout_bad
+LAYOUT_KIT      = $(PDK_ROOT)/ihp-sg13g2
+LAYOUT_SRAM_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_sram/lib
+LAYOUT_MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+LAYOUT_SLOW_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+LAYOUT_FAST_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+LAYOUT_MAP      = $(LAYOUT_KIT)/libs.tech/klayout/tech/sg13g2.map
+LAYOUT_OPENROAD = timeout 900 openroad -no_init -threads 2 -exit
+
+CLOCK_TREE_ENV = LAYOUT_SDC=$(SDC) LAYOUT_SPEF=$(FINAL_SPEF) \
+                 CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS)
+
+# Writes a spoiled copy of the database: clock or keepout.
+define spoil_layout
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@LAYOUT_ODB=$(FINAL_ODB) SPOIL=$(1) LAYOUT_SPOILED=$(LAYOUT_BAD_DIR)/$(1).odb KEEPOUT_UM=$(KEEPOUT_UM) \
+	  $(LAYOUT_OPENROAD) scripts/spoil_layout.tcl > $(LAYOUT_BAD_DIR)/spoil_$(1).log 2>&1 \
+	  || { cat $(LAYOUT_BAD_DIR)/spoil_$(1).log; exit 1; }
+	@grep '^spoiled' $(LAYOUT_BAD_DIR)/spoil_$(1).log
+endef
+
+check-layout: check-clocktree check-clocktree-fast check-keepout check-utilization check-topmetal2
+
+check-layout-bad: check-clocktree-bad check-keepout-bad check-utilization-bad check-topmetal2-bad
+
+# ---------------------------------------------------------------- clock tree
+check-clocktree:
+	@mkdir -p $(LAYOUT_DIR)
+	$(call run_check,layout_clocktree,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(FINAL_ODB) LAYOUT_CORNER=slow \
+	  LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
+
+check-clocktree-fast:
+	@mkdir -p $(LAYOUT_DIR)
+	$(call run_check,layout_clocktree_fast,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(FINAL_ODB) LAYOUT_CORNER=fast \
+	  LAYOUT_LIBERTY="$(LAYOUT_FAST_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
+
+# The spoiled database has the clock pin of one flop disconnected.
+check-clocktree-bad:
+	$(call spoil_layout,clock)
+	$(call run_bad_check,layout_clocktree_bad,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(LAYOUT_BAD_DIR)/clock.odb \
+	  LAYOUT_CORNER=slow LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_BAD_DIR) \
+	  $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl,^CLOCKTREE FAIL: slow: 1 of [0-9]+ registers reached by no clock)
+
+# ---------------------------------------------------------------- keep-out
+check-keepout:
+	$(call run_check,layout_keepout,LAYOUT_ODB=$(FINAL_ODB) KEEPOUT_UM=$(KEEPOUT_UM) \
+	  $(LAYOUT_OPENROAD) scripts/check_keepout.tcl)
+
+# The spoiled database has one cell moved into the keep-out and a new wire
+# segment across it.
+check-keepout-bad:
+	$(call spoil_layout,keepout)
+	$(call run_bad_check,layout_keepout_bad,LAYOUT_ODB=$(LAYOUT_BAD_DIR)/keepout.odb KEEPOUT_UM=$(KEEPOUT_UM) \
+	  $(LAYOUT_OPENROAD) scripts/check_keepout.tcl,^KEEPOUT FAIL: 1 instances. 1 signal nets)
+
+# ---------------------------------------------------------------- TopMetal2
+check-topmetal2:
+	$(call run_check,layout_topmetal2,timeout 900 $(PYTHON_EXE) -B scripts/check_topmetal2.py --odb $(FINAL_ODB) \
+	  --gds $(FINAL_GDS) --layer-map $(LAYOUT_MAP) --work $(LAYOUT_DIR))
+
+check-topmetal2-bad:
+	$(call run_bad_check,layout_topmetal2_bad,timeout 900 $(PYTHON_EXE) -B scripts/check_topmetal2.py \
+	  --odb $(FINAL_ODB) --gds $(FINAL_GDS) --layer-map $(LAYOUT_MAP) --work $(LAYOUT_BAD_DIR) --spoil,\
+	  ^TOPMETAL2 FAIL: .*GDS 1 shapes on layer)
+
+# ---------------------------------------------------------------- utilization
+check-utilization:
+	$(call run_check,layout_utilization,LAYOUT_ODB=$(FINAL_ODB) KEEPOUT_UM=$(KEEPOUT_UM) \
+	  UTILIZATION_MAX=$(UTILIZATION_MAX) $(LAYOUT_OPENROAD) scripts/check_utilization.tcl)
+
+# The spoiled run sets a maximum of 10%, far below any legal layout.
+check-utilization-bad:
+	$(call run_bad_check,layout_utilization_bad,LAYOUT_ODB=$(FINAL_ODB) KEEPOUT_UM=$(KEEPOUT_UM) \
+	  UTILIZATION_MAX=10 $(LAYOUT_OPENROAD) scripts/check_utilization.tcl,^UTILIZATION FAIL: .*above 10%)

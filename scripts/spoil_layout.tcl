@@ -1,0 +1,62 @@
+# ============================================================================
+# spoil_layout.tcl  Spoiled database copies for the layout checks
+# ============================================================================
+
+foreach name {LAYOUT_ODB SPOIL LAYOUT_SPOILED} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "spoil_layout: $name is not set"
+    exit 1
+  }
+}
+
+if {$::env(SPOIL) ni {clock keepout}} {
+  puts "spoil_layout: SPOIL must be clock or keepout, not $::env(SPOIL)"
+  exit 1
+}
+
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- clock pin
+# The first flop by name loses the net on its clock pin.
+if {$::env(SPOIL) eq "clock"} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+  }
+  set inst [$block findInst [lindex [lsort $names] 0]]
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  $iterm disconnect
+  puts "spoiled: [$inst getName]/CLK disconnected from [$net getName]"
+}
+
+# ---------------------------------------------------------------- keep-out
+# One logic cell moves into the middle of the keep-out, and a new net gets
+# a Metal3 segment across it.
+if {$::env(SPOIL) eq "keepout"} {
+  set keepout [expr {round($::env(KEEPOUT_UM) * $dbu)}]
+  set core [$block getCoreArea]
+  set middle_x [expr {[$core xMax] - $keepout / 2}]
+  set middle_y [expr {[$core yMax] - $keepout / 2}]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} break
+  }
+  $inst setLocation $middle_x $middle_y
+  puts "spoiled: [$inst getName] moved to [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]"
+
+  set net [odb::dbNet_create $block spoiled_keepout_wire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer Metal3] ROUTED
+  $encoder addPoint [expr {$middle_x - 20 * $dbu}] $middle_y
+  $encoder addPoint [expr {$middle_x + 20 * $dbu}] $middle_y
+  $encoder end
+  puts "spoiled: net spoiled_keepout_wire has a 40 um Metal3 segment in the keep-out"
+}
+
+write_db $::env(LAYOUT_SPOILED)
