@@ -12,7 +12,7 @@ all: test
 # ---------------------------------------------------------------- function
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -v
@@ -24,6 +24,28 @@ include flow/flow.mk
 # ---------------------------------------------------------------- own checks
 
 include scripts/checks.mk
+
+# ---------------------------------------------------------------- sign-off
+# Rebuilds the layout as far as it has changed, runs the sign-off command
+# with every check, then every own check on the final database. All of them
+# run whatever the others give, and the target fails if any of them does.
+FINAL_RESULTS = build/flow/results/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+FINAL_CHECKS  = ODB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(FINAL_RESULTS)/6_final.v \
+                SPEF=$(FINAL_RESULTS)/6_final.spef CHECKS_RESULTS=$(FINAL_RESULTS)
+OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation check-layout
+
+signoff: final
+	@mkdir -p build
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) --out build/signoff \
+	  | tee build/signoff.log; \
+	tail -1 build/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) > build/signoff-$$check.log 2>&1 \
+	    && echo "PASS  $$check" || { echo "FAIL  $$check (build/signoff-$$check.log)"; status=1; }; \
+	done | tee build/signoff-own.log; \
+	grep -q '^FAIL' build/signoff-own.log && status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 

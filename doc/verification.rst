@@ -49,7 +49,9 @@ Band latency                           The first packet of a frame is accepted a
                                        rises, then high exactly when the lane discards or its
                                        FIFO holds fewer than ``FIFO_DEPTH`` (12) events
 Lane accepts                           No accept in reset, during the clear or into a full FIFO
-``cmd_ready``                          Low while either reset is asserted
+``cmd_ready``                          Low while either reset is asserted, and while ``clk``
+                                       is stopped after ``rst_n`` rises, because the core side
+                                       then still holds its synchronized reset
 Apply count                            Exact, except after an APPLY word that a reset may have
                                        lost in the crossing, where either count is accepted
 Downlink silence                       A closed frame must start within 6,000 cycles
@@ -74,6 +76,10 @@ The specification leaves a few orders free, and the bench never depends on them.
   after the open, and its ``ev_ready`` is not judged in that time.
 * A reset is asserted just after a rising edge of ``clk`` and never while a command word is
   offered, and it stays low for 80 ns.
+* ``clk`` is stopped low for some core resets, from the first falling edge after the assertion
+  to one period after the release in test mode, or to five ``cmd_clk`` cycles after it in
+  functional mode. ``test_mode`` is raised only for such a reset, and falls ten core cycles after
+  ``clk`` restarts, once both reset synchronizers have settled.
 * Shots are presented in order across lanes, so that no event of shot *s* follows an accepted
   event of shot *s* + 1.
 
@@ -107,16 +113,19 @@ Run                         Stimulus and checks                                 
 ``test=resets``             ``rst_n`` alone while event packets stream, ``cmd_rst_n``    R6
                             alone and both, in mid traffic after random traffic, with
                             a lane event and an APPLY word waiting for the first ready
-                            cycle. Then ``rst_n`` asserted 0 to 9 core cycles after the
-                            last word of a THRESH packet was accepted, followed by an
-                            APPLY and a frame in which K moves flags, and
-                            ``cmd_rst_n`` asserted 0 to 9 cycles after an APPLY word,
-                            followed by a short frame
+                            cycle. Then ``rst_n`` asserted 0 to 9 core cycles after
+                            the last word of a THRESH packet was accepted, followed by
+                            an APPLY and a frame in which K moves flags, once in
+                            functional mode and once in test mode with ``clk`` stopped
+                            through the reset. ``cmd_rst_n`` asserted 0 to 9 cycles
+                            after an APPLY word, followed by a short frame. Last,
+                            ``rst_n`` with ``clk`` stopped for five ``cmd_clk`` cycles
+                            after the release
 ``test=overflow``           About 3,200 in-window events on four beams in one frame,     R1
                             and 400 illegal events that saturate ``merge_drops``
 ``test=frames``             A close command during the post-reset clear, lane 3          R2, R3,
-                            disabled and enabled across frame opens during a return     R4, R5,
-                            on all beams, window updates applied before and after a     S3
+                            disabled and enabled across frame opens during a return      R4, R5,
+                            on all beams, window updates applied before and after a      S3
                             frame open, frame 2 opened on the histogram word of frame
                             0's last write, a close command 100 cycles after a wrap
                             with a wrap waiting at the hold end, a close command at
@@ -217,28 +226,37 @@ figures are therefore a few cycles high. A frame timeout is pending from cycle *
 6. Mutants
 ==========
 
-``signoff run --only mutants`` with the default draw catches 25 of the 30 mutants drawn over all
-modules (the bar is 26), with one more set aside, and 18 of the 20 drawn in control logic (the
-bar is 14). Both square root mutants of that draw are caught by ``boundaries``. The survivors are
-listed below. None of them changes a port in any run at the stated clocks.
+The mutants run of the bench at this change (``signoff run signoff/tbs.toml --only
+lock,design,bench,mutants``, default draw) catches 26 of the 30 mutants drawn over all modules (the
+bar is 26), with one more set aside, and 19 of the 20 drawn in control logic (the bar is 14), with
+one more proved equivalent. Both square root mutants of that draw are caught by ``boundaries``.
+
+Two mutants are caught only by a reset with ``clk`` stopped, both in ``test=resets``. A
+``thresh_write`` that keeps its value through ``rst_n`` is cleared by the first clock edge, which in
+functional mode comes while the synchronized core reset still holds the staged set. In test mode
+that reset follows ``rst_n`` directly, so the first edge writes the reset payload, a K of 0, into
+the staged set, and the next frame's bands differ from the model's. A ``read_running`` copy stuck
+at 1 raises ``cmd_ready`` while ``clk`` is stopped after the release of ``rst_n``, when the core side
+still holds its synchronized reset.
+
+The survivors are listed below. No sequence at the ports shows them, in functional or test mode,
+with ``clk`` running or stopped.
 
 ======================================================  ==========================================
 Survivor                                                Reason it is not seen
 ======================================================  ==========================================
-``u_frame_ctrl.done_m`` never reset                     Written at every frame close, before the
-                                                        search or a band packet reads it
-``u_cmd_decode.thresh_write`` never reset               Its own value enables its clock, so the
-                                                        first edge after reset clears it while the
-                                                        staged set is still in reset
-``lane_fifo[1].u_fifo.head_entry`` never reset          Read only while ``head_valid`` is set, and
-                                                        loaded from the input while it is clear
-``u_replay.tag2_valid`` never reset                     The first replay clock after reset is the
-                                                        frame close, which clears the word buffer
+``u_frame_ctrl.done_m`` never reset                     Loaded at the same edge that raises
+                                                        ``frame_done``, and read by the search and
+                                                        the band packets only after that edge
+``lane_fifo[1].u_fifo.head_entry`` never reset          The merge reads it only while
+                                                        ``head_valid`` is set, and the edge that
+                                                        sets ``head_valid`` also loads it
+``u_replay.tag2_valid`` never reset                     The replay clock stops in reset, and its
+                                                        first edge after reset is a frame close,
+                                                        which clears it and the word buffer
 Test pin of the branch clock gate of lane 1 stuck at 1  The branch clock then runs every cycle,
-                                                        which changes power and not function
-``u_read_running_sync.q`` stuck at 1 (control)          The core side leaves reset before the
-                                                        command side at the stated clocks, so the
-                                                        early ``cmd_ready`` is never seen
+                                                        which changes only the head register while
+                                                        ``head_valid`` is clear, so only power
 ``cursor_record`` bit 11 stuck at 0 (control)           Only the value after the last of 2,048
                                                         records has bit 11 set, and it is unused
 ======================================================  ==========================================

@@ -55,6 +55,8 @@ module tbs_tb;
   logic cmd_clk   = 1'b0;
   logic rst_n     = 1'b1;
   logic cmd_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  bit   clk_held  = 1'b0;
   real  period_ns = 8.695;
 
   localparam real CMD_PERIOD_NS = 20.0;
@@ -87,7 +89,7 @@ module tbs_tb;
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -103,6 +105,7 @@ module tbs_tb;
   bit          checking    = 1'b0;
   bit          in_reset    = 1'b0;
   longint      release_cycle = 0;
+  bit          core_unclocked = 1'b0;
   int unsigned clear_cycles  = 0;
   event        tick;
 
@@ -175,10 +178,13 @@ module tbs_tb;
   // ---------------------------------------------------------------- clock generation
   bit configured = 1'b0;
 
+  // clk_held stretches a low phase of clk by whole half periods.
   initial begin
     wait (configured);
     forever begin
       #(period_ns / 2.0);
+      while (clk_held && !clk)
+        #(period_ns / 2.0);
       clk = ~clk;
     end
   end
@@ -318,9 +324,9 @@ module tbs_tb;
       cmd_flag = cmd_uncertain[0];
     end
     cmd_valid = cmd_presented;
-    if (!rst_n || !cmd_rst_n) begin
+    if (!rst_n || !cmd_rst_n || core_unclocked) begin
       if (checking && cmd_ready !== 1'b0)
-        bench_fail("cmd_ready high while a reset is asserted");
+        bench_fail("cmd_ready high while a reset or its synchronized copy is asserted");
     end else if (cmd_presented && cmd_ready === 1'b1) begin
       if (cmd_flag)
         model.command_word_uncertain(cmd_data);
@@ -496,6 +502,37 @@ module tbs_tb;
     #(RESET_NS);
     rst_n = 1'b1;
     cmd_rst_n = 1'b1;
+  endtask
+
+  // A core reset with clk stopped from its assertion. In functional mode clk
+  // stays stopped for five cmd_clk cycles after release, while the core side
+  // still holds its synchronized reset and cmd_ready must stay low. In test
+  // mode rst_n passes its synchronizer, so the core leaves reset before any
+  // clock edge, and a pulse that the reset missed acts at the first one.
+  task automatic pulse_held_reset(int offset, bit bypass);
+    while (cmd_queue.size() != 0 || cmd_presented)
+      @(tick);
+    repeat (offset) @(posedge clk);
+    #1;
+    test_mode = bypass;
+    clk_held = 1'b1;
+    rst_n = 1'b0;
+    model.core_reset();
+    in_reset = 1'b1;
+    dl_waiting = 1'b0;
+    #1;
+    if (ev_ready !== 6'b0 || dl_valid !== 1'b0)
+      bench_fail($sformatf("ev_ready %b dl_valid %b with rst_n low and clk stopped", ev_ready, dl_valid));
+    #(RESET_NS);
+    rst_n = 1'b1;
+    core_unclocked = !bypass;
+    #(bypass ? period_ns : 5.0 * CMD_PERIOD_NS);
+    core_unclocked = 1'b0;
+    clk_held = 1'b0;
+
+    // both synchronizers settle before test_mode falls
+    wait_cycles(10);
+    test_mode = 1'b0;
   endtask
 
   task automatic wait_clear();
@@ -1018,7 +1055,7 @@ module tbs_tb;
 
   task automatic test_resets();
     startup();
-    cycle_limit = 80000;
+    cycle_limit = 110000;
     for (int b = 0; b < LANES; b++) begin
       put_window(b, 5000 + 2000 * b, pick(1, 3));
       gen_surface[b] = pick(30, 220);
@@ -1090,14 +1127,18 @@ module tbs_tb;
     short_frame(30);
 
     // core reset in each cycle of the crossing of a threshold packet's last
-    // word, then an APPLY that shows whether any of it survived
-    for (int offset = 0; offset < 10; offset++) begin
+    // word, then an APPLY that shows whether any of it survived, first in
+    // functional mode and then in test mode with clk stopped
+    for (int pass = 0; pass < 20; pass++) begin
       quiet();
       put_thresh(8'h11, 8'h22, 8'h33, 8'h44, 8'h55);
       offer_words();
       wait_words();
       @(posedge cmd_clk);
-      pulse_reset(1, 0, offset);
+      if (pass < 10)
+        pulse_reset(1, 0, pass);
+      else
+        pulse_held_reset(pass - 10, 1'b1);
       wait_clear();
       put_apply();
       issue();
@@ -1119,6 +1160,12 @@ module tbs_tb;
       wait_cycles(100);
       short_frame(4);
     end
+
+    // core reset with clk stopped past its release
+    quiet();
+    pulse_held_reset(1, 1'b0);
+    wait_clear();
+    short_frame(4);
     drain();
     print_latency();
   endtask
