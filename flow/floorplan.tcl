@@ -18,9 +18,10 @@ set keepout_y0 [expr {[$core yMax] - $keepout}]
 odb::dbBlockage_create $block $keepout_x0 $keepout_y0 [$core xMax] [$core yMax]
 
 # Routing obstructions reach the die corner, so no pin or wire passes
-# between the keep-out and the die edge either.
+# between the keep-out and the die edge either. TopMetal2 is left to the
+# chip, so the block reserves nothing on it.
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ne "TopMetal2"} {
     odb::dbObstruction_create $block $layer $keepout_x0 $keepout_y0 [$die xMax] [$die yMax]
   }
 }

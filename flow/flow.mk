@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
 PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl global_connect.tcl)
 CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk fastroute.tcl)
-FINAL_INPUTS     = $(FLOW_ROOT)/flow/config.mk
+FINAL_INPUTS     = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl)
 
 # ---------------------------------------------------------------- content stamps
 # A stage runs again when the hash of its inputs, chained with the previous
@@ -76,8 +76,14 @@ cts: place
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-route)
 
+# The repair on extracted parasitics runs in the fill step, which otherwise
+# only copies the routed database, and writes 6_1_fill.odb in its place.
+ECO_SETTINGS = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
+               TBS_ECO_SETUP_MARGIN=0.2 TBS_ECO_HOLD_MARGIN=0.05 \
+               TBS_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
 final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
+	$(call run_stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) $(ECO_SETTINGS) do-finish do-gds)
 
 # ---------------------------------------------------------------- checks
 # check-placed and check-floorplan hold the placed database to the

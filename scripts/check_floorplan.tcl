@@ -87,12 +87,13 @@ foreach obstruction [$block getObstructions] {
 }
 set open_layers {}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [lsearch -exact $blocked [$layer getName]] < 0} {
+  if {[$layer getType] ne "ROUTING" || [$layer getName] eq "TopMetal2"} continue
+  if {[lsearch -exact $blocked [$layer getName]] < 0} {
     lappend open_layers [$layer getName]
   }
 }
 report [expr {[llength $open_layers] == 0}] "keep-out obstructions" \
-  "routing layers without an obstruction over it: [expr {[llength $open_layers] ? $open_layers : {none}}]"
+  "routing layers up to TopMetal1 without an obstruction over it: [expr {[llength $open_layers] ? $open_layers : {none}}]"
 
 set signal_nets {}
 set supply_nets {}
@@ -285,8 +286,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal2"} { lappend top_metal2 obstruction }
+}
 report [expr {[llength $top_metal2] == 0}] "TopMetal2" \
-  "[llength [lsort -unique $top_metal2]] nets or pins have shapes on it"
+  "[llength [lsort -unique $top_metal2]] nets, pins or obstructions have shapes on it"
 
 set supply_pins {}
 foreach name {VDD VSS} {
