@@ -4,6 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/tbs.toml
 THREADS        ?= 8
+SIGNOFF_FLAGS  ?=
 
 .PHONY: all test ci bench mutants early signoff handoff clean
 
@@ -26,18 +27,19 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds the layout as far as it has changed, runs the sign-off command
-# with every check, then every own check on the final database. All of them
-# run whatever the others give, and the target fails if any of them does.
-FINAL_RESULTS = build/flow/results/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+# Rebuilds the layout as far as it has changed, through the last fixes on
+# the routed database, runs the sign-off command with every check, then
+# every own check on that database. All of them run whatever the others
+# give, and the target fails if any of them does.
+FINAL_RESULTS = build/flow/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
 FINAL_CHECKS  = ODB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(FINAL_RESULTS)/6_final.v \
                 SPEF=$(FINAL_RESULTS)/6_final.spef CHECKS_RESULTS=$(FINAL_RESULTS)
 OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation check-layout
 
-signoff: final
+signoff: eco
 	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) --out build/signoff \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff \
 	  | tee build/signoff.log; \
 	tail -1 build/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	for check in $(OWN_CHECKS); do \

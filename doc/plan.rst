@@ -701,8 +701,8 @@ as Table 21 lists.
    TopMetal2                         nothing drawn on it                                  make signoff
    ================================  ===================================================  ==================
 
-CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on the placed database,
-and the flow through global placement. ``make signoff`` rebuilds the block from a clean checkout to
+CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement
+with the floorplan checks, and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the block from a clean checkout to
 GDS and runs the command and the checks above. Until the design is signed off, each miss stands in
 ``signoff/pending`` with its figure.
 

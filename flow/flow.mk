@@ -49,7 +49,7 @@ define run_stage
 endef
 
 # ---------------------------------------------------------------- stages
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final eco
 
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -84,6 +84,25 @@ ECO_SETTINGS = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
 
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) $(ECO_SETTINGS) do-finish do-gds)
+
+# The last fixes run on the final database into a variant of their own,
+# whose final report and GDS the flow then writes. Its results are the ones
+# that sign-off reads.
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
+ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl)
+ECO_ROUTED  = TBS_ECO_DIR=$(ECO_RESULTS) TBS_FLOW_DIR=$(FLOW_ROOT)/flow \
+              TBS_ECO_SETUP_MARGIN=0.05 TBS_ECO_HOLD_MARGIN=0.05 TBS_ECO_CLOCK_SLEW=0.18 \
+              TBS_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+ECO_STEPS   = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+              $(ORFS) $(ECO_ROUTED) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco && \
+              cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+              cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+              cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+              $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco: final
+	$(call run_stage,eco,final,$(ECO_INPUTS),../$(ECO_VARIANT)/6_final.gds,$(ECO_STEPS))
 
 # ---------------------------------------------------------------- checks
 # check-placed and check-floorplan hold the placed database to the

@@ -6,7 +6,7 @@ include = "signoff/tbs.limits.toml"
 design  = "design.json"
 
 [vars]
-variant = "base"
+variant = "base-eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/tbs/$variant/1_2_yosys.v"
