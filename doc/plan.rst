@@ -709,5 +709,30 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 8. RTL freeze
 =============
 
-The freeze commit, the measured standard-cell area after routing, and the core and die outline
-derived from it are recorded here at RTL freeze, when the outline joins the specification's limits.
+The RTL is frozen at commit ``163c2ad`` (``FIFO_DEPTH`` 12), the last change to ``rtl/`` and the
+design list. Later RTL changes need a reason from a report, a review finding or a failing test.
+
+Table 22 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
+utilization at an aspect ratio of 1.6 gives for them. The instance area is divided by 0.52, the
+keep-out is added, and the core is 1.6 times as wide as it is high. The die adds the same margins
+as the first floorplan, 10.08 um on the west and east edges and 11.34 um on the south and north
+edges.
+
+.. table:: Table 22. Outline at RTL freeze
+
+   ========================================  ===================  ===================
+   Item                                      First floorplan      At freeze
+   ========================================  ===================  ===================
+   standard cells after routing (um2)        692,266 planned      872,899 measured
+   macros (um2)                              1,203,010            1,203,010
+   instances (um2)                           1,895,276            2,075,909
+   core without the keep-out at 52% (um2)    3,644,762            3,992,133
+   keep-out (um2)                            40,000               40,000
+   core (um)                                 2,460.00 x 1,540.00  2,539.96 x 1,587.48
+   die (um)                                  2,480.16 x 1,562.68  2,560.12 x 1,610.16
+   utilization without the keep-out          50.6% planned        55.4% on the first core
+   ========================================  ===================  ===================
+
+The routed layouts so far use the first core, on which the measured cells give 55.4%. The outline
+at freeze is the floorplan of the next full run. Its macro columns and strips keep their widths,
+and the added 80 um of width and 47.5 um of height go to the centre column and the south band.

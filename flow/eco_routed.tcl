@@ -3,9 +3,12 @@
 # ============================================================================
 
 # Runs on the final database after the repair of the final stage. It reads
-# fresh parasitics, splits clock nets over the fanout limit, gives far clock
-# sinks a buffer of their own, repairs what is left of slew, capacitance,
-# hold and setup, and routes the changed nets again.
+# fresh parasitics, splits clock nets over the fanout limit, repairs what is
+# left of slew, capacitance, hold and setup, and routes the changed nets
+# again. New nets have no parasitics until they are routed, so this stage
+# adds nothing long: a buffer for far clock sinks, tried on route 4, put
+# later clocks on lane FIFO and macro pins than the repair could see and
+# broke setup by 0.367 ns and hold by 0.335 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -64,8 +67,9 @@ global_route -start_incremental
 
 # ---------------------------------------------------------------- clock nets
 # Each clock net keeps Liberty's fanout limit of 8. The tree builder left
-# some of its upper buffers with 16 loads, so the loads are split in halves
-# by position and the far half gets a buffer of the driver's size.
+# some of its upper buffers with 16 loads, so their loads are split by
+# position into groups of at most 8, each behind a buffer of the driver's
+# size.
 # Antenna diodes count as load but not as fanout.
 proc sink_pins {net} {
   set sinks {}
@@ -105,11 +109,6 @@ proc timer_pins {iterms} {
   return $pins
 }
 
-proc is_register {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isBlock] || [string match sg13g2_*df* [$master getName]]}]
-}
-
 proc clock_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -127,33 +126,18 @@ foreach net [clock_nets $block] {
   set sorted [lsort -command {apply {{a b} {
     expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
   }}} $sinks]
-  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set size   [expr {([llength $sorted] + $groups - 1) / $groups}]
   set master [[$driver getInst] getMaster]
-  insert_buffer -buffer_cell [$master getName] -net [sta::find_net [$net getName]] \
-    -load_pins [timer_pins $far] -location [centroid $far] \
-    -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
-  incr split
-}
-utl::info FLW 960 "ECO: $split clock nets split at the fanout limit"
-
-# Register and macro clock pins whose slew at the slow corner exceeds
-# TBS_ECO_CLOCK_SLEW get a buffer at their centroid. The tree builder clusters the few registers
-# of a gated clock together even when they lie hundreds of microns apart.
-set buffered 0
-foreach net [clock_nets $block] {
-  set slow {}
-  foreach iterm [sink_pins $net] {
-    if {![is_register $iterm]} continue
-    set slew [get_property [timer_pins [list $iterm]] slew_max]
-    if {$slew > $::env(TBS_ECO_CLOCK_SLEW)} { lappend slow $iterm }
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lrange $sorted $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell [$master getName] -net [sta::find_net [$net getName]] \
+      -load_pins [timer_pins $group] -location [centroid $group] \
+      -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
+    incr split
   }
-  if {[llength $slow] == 0} continue
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
-    -load_pins [timer_pins $slow] -location [centroid $slow] \
-    -buffer_name eco_clock_sink_$buffered -net_name eco_clock_sink_net_$buffered
-  incr buffered
 }
-utl::info FLW 962 "ECO: $buffered clock nets with slow sinks buffered"
+utl::info FLW 960 "ECO: $split buffers split clock nets at the fanout limit"
 
 # ---------------------------------------------------------------- repair
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]

@@ -7,7 +7,9 @@ mode at the slow corner and hold the fast corner, timed with the sign-off constr
 estimates, or on extracted parasitics once the run reaches the final stage. Overflow is that of a
 global route of the database, DRC the detailed router's count. Area is the standard-cell area
 without the macros. Route 1 was not timed after routing, and the area of place-2 was not kept.
-Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, route-2 used 12.
+Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, later runs 12. Eco-1 is the repair after
+routing tried on a copy of route 2, and route-4 is the first run with timing-driven placement and
+that repair in the flow. A slack shown as met has no miss at that stage.
 
 .. table:: Table 1. Runs
 
@@ -21,4 +23,8 @@ Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, route-2 used 12.
    route-1  route      --        --        --         0         0    --          route-2.rst
    route-2  final      -2.641    -80.343   -0.103     0         0    868,581     route-2.rst
    route-2  sign-off   -3.529    -175.2    -0.045     0         0    868,581     route-2.rst
+   eco-1    sign-off   -0.746    -7.614    met        --        0    --          eco-1.rst
+   place-5  placement  -0.650    -20.3     --         --        --   --          place-5.rst
+   route-4  CTS        0.159     0.0       0.078      --        --   --          route-4.rst
+   route-4  sign-off   met       0.0       -0.016     0         0    872,899     route-4.rst
    =======  =========  ========  ========  =========  ========  ===  ==========  ======================

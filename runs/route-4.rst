@@ -1,0 +1,72 @@
+=================================================
+Route 4: timing-driven layout with repair stages
+=================================================
+
+Route 4 ran the whole flow (``make final``, variant ``base``) with timing-driven placement, repair
+margins of 0.3 ns for setup and 20% for slew and capacitance, and the repair on extracted
+parasitics in the final stage (runs/eco-1.rst). The last-fix stage on the routed database
+(``make eco``, variant ``base-eco``) followed. Each database was judged by the full sign-off run
+of ``make signoff``.
+
+Flow
+====
+
+Table 1 gives the worst slack of the flow's own mode at each stage, and that of the sign-off
+constraints after the tree (``make report-cts``).
+
+.. table:: Table 1. Timing by stage, route 4
+
+   =========================================  ========  ========  =========  ==================
+   Stage                                      WNS (ns)  TNS (ns)  Hold (ns)  Parasitics
+   =========================================  ========  ========  =========  ==================
+   placement, ideal clocks (place 5)          -0.650    -20.3     --         placement
+   tree and repair, flow mode                 0.23      0.0       0.06       placement
+   tree, sign-off constraints, func           0.159     0.0       0.078      placement
+   global route and repair, flow mode         0.196     0.0       -0.084     global route
+   detailed route, flow mode                  -0.663    -3.418    -0.210     extracted
+   =========================================  ========  ========  =========  ==================
+
+Global routing found no overflow, and detailed routing ended with no violation and no antenna
+net after 33 minutes on eight threads. The repair in the final stage then fixed 18 slew, 18
+capacitance and 5 fanout violations, inserted 25 hold buffers, and routed 2,942 nets again, in 13
+minutes. The standard-cell area is 872,899 um2, and the utilization without the keep-out 55.4%.
+
+Sign-off of the final stage
+===========================
+
+The full run on ``base`` passed lock, design, size, structure, equivalence, RTL, bench, gate
+simulation, coverage, mutants, crossings, placement, macros, grid, routing, antenna, power, IR
+drop, parasitics, corners, SDC, constrained, exceptions and LVS. Setup passed in both modes at
+every corner. What was left::
+
+   hold/func/fast_1p32V_m40C: -0.015831 ns, u_window.out_bin[5] to
+       u_hist.bank_path[1].issue_addr[3]; 1 of 15624 endpoints miss
+   slew/func/typ_1p20V_25C: 334.01 ps (at most 150), u_event_buf.read_done[0]/CLK;
+       5 of 7375 pins over
+   slew/func/slow_1p08V_125C: 2 pins over; u_event_ram[0].u_macro/A_REN 0.696 ns
+   capacitance/func/slow_1p08V_125C: 7 pins over; place9939/X 333 fF (at most 300)
+   fanout: clkbuf_1_0_0_u_search.root_clk/X 16 (at most 8), and its twin
+
+The five slow clock pins sit on one leaf net of the event buffer's write-port gate. The tree
+builder put two registers at y = 825 um and two at y = 1,250 um on one buffer with two antenna
+diodes, because the gate clocks only four registers. The DRC run on this database was stopped
+after 40 minutes to free the machine for the next one.
+
+Last-fix stage
+==============
+
+The first version of ``flow/eco_routed.tcl`` split the two clock buffers with 16 loads in halves
+and gave register and macro clock pins with a slow-corner slew above 0.18 ns a buffer at their
+centroid (three nets). Its sign-off run was worse::
+
+   setup/func/slow_1p08V_125C: -0.36734 ns, lane_fifo[1].u_fifo.head_valid to
+       u_merge.u_branch_gate.u_cell/GATE; 2 endpoints
+   hold/func/slow_1p08V_125C: -0.33483 ns, u_event_buf.bank_write[0].write_record[26] to
+       u_event_ram[0].u_macro/A_DIN[26]; 34 endpoints
+   fanout: clkbuf_1_0_0_u_search.root_clk/X 9 (at most 8)
+
+The new buffers' input nets run from the old driver to the far registers, and until they are
+routed the timer sees no wire on them. The repair therefore saw neither the later clock of the
+event RAM nor that of a lane FIFO register. Splitting in halves also left the driver one load
+over the limit. The stage now splits clock nets into groups of at most eight behind new buffers
+and adds no buffer for far sinks, so the clock-pin slew of those five registers stays open.
