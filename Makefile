@@ -5,6 +5,7 @@
 SIGNOFF_CONFIG := signoff/tbs.toml
 THREADS        ?= 8
 SIGNOFF_FLAGS  ?=
+SIGNOFF_OUT    ?= build/signoff
 
 .PHONY: all test ci bench mutants early signoff handoff clean
 
@@ -39,14 +40,14 @@ OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation
 signoff: eco
 	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff \
-	  | tee build/signoff.log; \
-	tail -1 build/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	  | tee $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) > build/signoff-$$check.log 2>&1 \
-	    && echo "PASS  $$check" || { echo "FAIL  $$check (build/signoff-$$check.log)"; status=1; }; \
-	done | tee build/signoff-own.log; \
-	grep -q '^FAIL' build/signoff-own.log && status=1; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) > $(SIGNOFF_OUT)-$$check.log 2>&1 \
+	    && echo "PASS  $$check" || echo "FAIL  $$check ($(SIGNOFF_OUT)-$$check.log)"; \
+	done | tee $(SIGNOFF_OUT)-own.log; \
+	grep -q '^FAIL' $(SIGNOFF_OUT)-own.log && status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
