@@ -140,11 +140,16 @@ foreach net [clock_nets $block] {
 utl::info FLW 960 "ECO: $split buffers split clock nets at the fanout limit"
 
 # ---------------------------------------------------------------- repair
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# With the weak buffers barred, repair_design took a delay cell as the
+# smallest buffer and put 1.27 ns on a branch-gate enable of route 4. Delay
+# cells are therefore barred until the hold repair.
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(TBS_ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -verbose
+
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
+repair_timing -hold -hold_margin $::env(TBS_ECO_HOLD_MARGIN) -verbose
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
