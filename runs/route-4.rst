@@ -68,5 +68,61 @@ centroid (three nets). Its sign-off run was worse::
 The new buffers' input nets run from the old driver to the far registers, and until they are
 routed the timer sees no wire on them. The repair therefore saw neither the later clock of the
 event RAM nor that of a lane FIFO register. Splitting in halves also left the driver one load
-over the limit. The stage now splits clock nets into groups of at most eight behind new buffers
-and adds no buffer for far sinks, so the clock-pin slew of those five registers stays open.
+over the limit.
+
+The second version split clock nets into groups of at most eight behind new buffers and added no
+buffer for far sinks. Hold then passed and the fanout limit held, but setup missed by 0.432 ns on
+the merge branch-gate enable. With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, ``repair_design``
+had taken a delay cell as the smallest buffer for a fan-out split::
+
+   8  137.6880  0.7195  1.2706  6.2040 v fanout16031/X (sg13g2_dlygate4sd3_1)
+
+The third version bars delay cells until the hold repair, and repairs setup before hold. It split
+two clock nets with four buffers, inserted 3 buffers for slew and capacitance and 82 hold buffers
+(margin 0.08 ns), and routed 3,300 nets again, in 20 minutes on six threads.
+
+Result
+======
+
+Table 2 gives the sign-off figures of the three databases. The last column is the database that
+``make signoff`` judges.
+
+.. table:: Table 2. Sign-off of route 4
+
+   ===============================  ============  ============  ============  ============
+   Check                            Final stage   Last fix 1    Last fix 2    Last fix 3
+   ===============================  ============  ============  ============  ============
+   setup, worst (ns)                met           -0.367        -0.432        +0.059
+   hold, worst (ns)                 -0.016        -0.335        met           +0.079
+   slew pins over, slow corner      2             2             2             2
+   capacitance pins over, slow      7             6             5             5
+   fanout over 8                    2             2             0             0
+   clock pins over 150 ps, typical  5             2             5             5
+   ===============================  ============  ============  ============  ============
+
+On the last database every check of the sign-off command passed but electrical, clocks and the
+DRC run, which was still open when this record was written. The own checks passed on it (``make
+check-scan check-xcheck check-power check-gating check-isolation check-layout``)::
+
+   SCAN PASS: 7375 registers in 8 chains
+   idle / full                12.2%       15%      pass
+   partial / full             27.7%       40%      pass
+   gated share 99.4%, target 90%, plan 98% (met)
+   CLOCKTREE PASS: slow: clk 7231+12 pins, insertion 2.611 to 3.714 ns, skew 1.103 ns
+   UTILIZATION PASS: 55.48% of the core without the keep-out (cells 874497.3 um2, ...)
+   TOPMETAL2 PASS: database 0 shapes (...), GDS 0 shapes on layer 134
+
+Open
+====
+
+- Two event RAM inputs keep a slew of 0.685 ns against 0.595, and five drivers up to 334 fF
+  against 300 fF, at the slow corner. The flow repairs on the nominal extraction, while
+  sign-off's slow corner has 1.12 times its capacitance (334 / 1.12 = 298 fF), so the repair
+  does not see them.
+- Five registers behind one event-buffer leaf buffer keep a clock-pin slew of 325 ps at the
+  typical corner. A buffer for the far registers needs the tree to be built again, or the two
+  registers placed beside the others.
+- The repair in the final stage (``flow/eco.tcl``) bars the weak buffers but not the delay cells,
+  so it can use a delay cell as a buffer too. It was not changed, because the final stage would
+  then run again before the last-fix stage.
+- The idle power of 12.2% meets the specification (15%) but not the plan's budget of 10%.
