@@ -37,11 +37,11 @@ proc macros_of {block master prefix} {
 set channel [expr {round(120.0 * $dbu)}]
 set x_grid  [expr {round(0.48 * $dbu)}]
 
-proc place_column {block macros x_offset channel x_grid} {
+proc place_column {block macros x_offset channel back x_grid} {
   set core [$block getCoreArea]
   set x [expr {([$core xMin] + $x_offset + $x_grid / 2) / $x_grid * $x_grid}]
   set top [$core yMax]
-  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list $channel 0 $channel 0] {
+  foreach index {0 1 2 3} orient {R0 MX R0 MX} gap [list $channel $back $channel 0] {
     set inst   [dict get $macros $index]
     set height [[$inst getMaster] getHeight]
     set y [expr {$top - $height}]
@@ -58,8 +58,11 @@ proc place_column {block macros x_offset channel x_grid} {
 
 set hist_macros  [macros_of $block RM_IHPSG13_2P_512x32_c2_bm_bist u_hist_ram]
 set event_macros [macros_of $block RM_IHPSG13_1P_512x64_c2_bm_bist u_event_ram]
-place_column $block $hist_macros  [expr {round(260.0 * $dbu)}]  $channel $x_grid
-place_column $block $event_macros [expr {round(1380.0 * $dbu)}] $channel $x_grid
+# Macros 1 and 2 abutted at first, and their edge shapes on Metal2 broke
+# M2.b in 2,327 places, so their backs are two halos apart.
+set back [expr {2 * $halo}]
+place_column $block $hist_macros  [expr {round(260.0 * $dbu)}]  $channel $back $x_grid
+place_column $block $event_macros [expr {round(1380.0 * $dbu)}] $channel $back $x_grid
 
 # ---------------------------------------------------------------- halos
 # Hard blockages on the west, east and back edges of every macro. The pin
