@@ -100,9 +100,24 @@ Table 2 gives the sign-off figures of the three databases. The last column is th
    clock pins over 150 ps, typical  5             2             5             5
    ===============================  ============  ============  ============  ============
 
-On the last database every check of the sign-off command passed but electrical, clocks and the
-DRC run, which was still open when this record was written. The own checks passed on it (``make
-check-scan check-xcheck check-power check-gating check-isolation check-layout``)::
+On the last database (``make signoff``, output ``build/signoff-final3``) every check of the
+sign-off command passed but electrical, clocks and DRC::
+
+   PASS  lock, design, size, structure, equiv, rtl, bench, gatesim, coverage, mutants, crossings
+   PASS  placement, macros, grid, routing, antenna, power, ir, lvs
+   PASS  slack        39 of 39 items passed
+   PASS  parasitics, corners, sdc, constrained, exceptions
+   OPEN  electrical   13 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+
+The kit's back-end DRC deck found 2,327 ``M2.b`` markers, all on two horizontal seams: 1,290 at
+y = 1,047.12 um, where the back of ``u_event_ram[2]`` abuts that of ``u_event_ram[1]``, and 1,037
+at y = 990.26 um between ``u_hist_ram[2]`` and ``u_hist_ram[1]``. The same count came from route 2,
+so the markers follow the floorplan, which stacked those macros with no gap against the 40 um of
+plan Table 14. The front-end deck and four of the six extra decks found nothing. The two
+remaining extra decks had run for over 40 minutes without a result when this record was
+written. The own checks passed on the database (``make check-scan check-xcheck check-power
+check-gating check-isolation check-layout``)::
 
    SCAN PASS: 7375 registers in 8 chains
    idle / full                12.2%       15%      pass
@@ -126,3 +141,4 @@ Open
   so it can use a delay cell as a buffer too. It was not changed, because the final stage would
   then run again before the last-fix stage.
 - The idle power of 12.2% meets the specification (15%) but not the plan's budget of 10%.
+- The macro seams are now two halos wide (``flow/macros.tcl``), which needs the whole flow again.
