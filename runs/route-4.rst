@@ -142,3 +142,6 @@ Open
   then run again before the last-fix stage.
 - The idle power of 12.2% meets the specification (15%) but not the plan's budget of 10%.
 - The macro seams are now two halos wide (``flow/macros.tcl``), which needs the whole flow again.
+  Placement and the tree with the new seams (variant ``seam``, run cts-2) gave +0.15 ns setup
+  and +0.07 ns hold in the flow's own mode, against +0.23 and +0.06 ns for route 4. That run
+  went no further.

@@ -10,8 +10,8 @@ without the macros. Route 1 was not timed after routing, and the area of place-2
 Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, later runs 12. Eco-1 is the repair after
 routing tried on a copy of route 2, and route-4 is the first run with timing-driven placement and
 that repair in the flow, and its last-fix row is the database of ``make signoff``. A slack
-shown as met has no miss at that stage. ``signoff.csv`` holds the main figures of the last full
-sign-off run and is written by ``signoff run --record``.
+shown as met has no miss at that stage. Cts-2 is the floorplan with 40 um macro seams, timed in
+the flow's own mode after the tree.
 
 .. table:: Table 1. Runs
 
@@ -30,4 +30,5 @@ sign-off run and is written by ``signoff run --record``.
    route-4  CTS        0.159     0.0       0.078      --        --   --          route-4.rst
    route-4  sign-off   met       0.0       -0.016     0         0    872,899     route-4.rst
    route-4  last fix   +0.059    0.0       +0.079     0         0    874,497     route-4.rst
+   cts-2    CTS        +0.15     0.0       +0.07      --        --   836,547     route-4.rst
    =======  =========  ========  ========  =========  ========  ===  ==========  ======================
