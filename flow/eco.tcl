@@ -65,14 +65,18 @@ set pins_before  [net_pins $block]
 # Nets that the repair creates have no parasitics until they are routed,
 # and the timer then counts only their pin loads. On the route 2 layout
 # that left new single-drive buffers on reset nets of 0.5 pF, so the
-# repair here uses buffers of at least four times the drive.
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# repair here uses buffers of at least four times the drive. Delay cells
+# are barred as well until the hold repair, because repair_design
+# otherwise takes one as the smallest buffer left.
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 
 remove_fillers
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing -hold -hold_margin $::env(TBS_ECO_HOLD_MARGIN) -verbose
 
 set_placement_padding -global -left 0 -right 0
