@@ -74,9 +74,12 @@ Open, each listed in `signoff/pending` with its figure:
 The plan's own idle budget of 10% is missed (12.2%), while the specification's 15% is
 met. The hand-off views (LEF, Liberty) are not written yet.
 
-Figures in this file come from the flow of commit `13943f5` and the runs named above. Commit
-`0becfbf` then changed the macro seams, so `make signoff` on this checkout builds a new layout
-whose figures are not yet measured. `make ci` passed on a clean clone of `0becfbf`.
+Figures in this file come from the flow of commit `13943f5` and the runs named above. Commits
+`0becfbf` (macro seams) and `415f9a8` (delay cells barred from the final-stage repair) then
+changed flow inputs, so `make signoff` on this checkout builds a new layout whose figures are not
+yet measured. A placement and tree with the new seams gave +0.15 ns setup and +0.07 ns hold in
+the flow's own mode (cts-2 in `runs/runs.rst`). `make ci` passed on a clean clone of `0becfbf`
+in about 12 minutes.
 
 ## Tools
 
