@@ -47,8 +47,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
                         sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
 
 # ---------------------------------------------------------------- floorplan
-export DIE_AREA           = 0 0 2480.16 1562.68
-export CORE_AREA          = 10.08 11.34 2470.08 1551.34
+# The outline at RTL freeze (doc/plan.rst, section 8): 52% utilization
+# without the keep-out at 1.6:1 from the cell area of route 4, on the site
+# and row grid (5,292 sites of 0.48 um, 420 rows of 3.78 um).
+export DIE_AREA           = 0 0 2560.32 1610.28
+export CORE_AREA          = 10.08 11.34 2550.24 1598.94
 export KEEPOUT_UM         = 200
 export MACRO_HALO_UM      = 20
 export REMOVE_ABC_BUFFERS = 1
@@ -89,6 +92,11 @@ export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# After the tree, clock nets are split to 8 loads and to a span of 250 um
+# (flow/clock_split.tcl), behind the tree's own leaf buffer.
+export TBS_CLOCK_SPAN_UM      = 250
+export TBS_CLOCK_BUFFER       = sg13g2_buf_16
 
 # ---------------------------------------------------------------- routing
 export MIN_ROUTING_LAYER = Metal2

@@ -70,13 +70,13 @@ set_io_pin_constraint -region right:20-$east_top \
   -pin_names [concat [bits dl_data 0 63] dl_valid dl_ready] -group -order
 
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 1150}]-[expr {$core_x0 + 1170}] \
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 1190}]-[expr {$core_x0 + 1210}] \
   -pin_names {clk rst_n}
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 980}]-[expr {$core_x0 + 1140}] \
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 1020}]-[expr {$core_x0 + 1180}] \
   -pin_names [concat scan_en test_mode [bits scan_in 0 7]]
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 1180}]-[expr {$core_x0 + 1340}] \
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 1220}]-[expr {$core_x0 + 1380}] \
   -pin_names [bits scan_out 0 7]
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 1400}]-[expr {$core_x0 + 1900}] \
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 1480}]-[expr {$core_x0 + 1980}] \
   -pin_names [concat cmd_clk cmd_rst_n cmd_valid cmd_ready [bits cmd_data 0 31]] -group -order
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 \

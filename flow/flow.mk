@@ -4,7 +4,7 @@
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_VARIANT ?= base
-FLOW_CORES   ?= 6
+FLOW_CORES   ?= 8
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tbs/$(FLOW_VARIANT)
@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
                    $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl fastroute.tcl \
                      scan_replace.tcl macros.tcl pdn.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl global_connect.tcl)
-CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl)
+CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl clock_split.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk fastroute.tcl)
 FINAL_INPUTS     = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl)
 

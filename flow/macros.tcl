@@ -61,8 +61,10 @@ set event_macros [macros_of $block RM_IHPSG13_1P_512x64_c2_bm_bist u_event_ram]
 # Macros 1 and 2 abutted at first, and their edge shapes on Metal2 broke
 # M2.b in 2,327 places, so their backs are two halos apart.
 set back [expr {2 * $halo}]
+# The outline at RTL freeze widened the centre column by 80 um, so the
+# event column starts 1,460 um from the core's west edge.
 place_column $block $hist_macros  [expr {round(260.0 * $dbu)}]  $channel $back $x_grid
-place_column $block $event_macros [expr {round(1380.0 * $dbu)}] $channel $back $x_grid
+place_column $block $event_macros [expr {round(1460.0 * $dbu)}] $channel $back $x_grid
 
 # ---------------------------------------------------------------- halos
 # Hard blockages on the west, east and back edges of every macro. The pin

@@ -8,6 +8,14 @@
 set ::clock_tree_built 1
 source $::env(TBS_SDC)
 
+# Clock nets over the fanout limit or spread too far are split first, so
+# that the repair below and the routing see the final tree.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_split.tcl]
+set block [ord::get_db_block]
+set fanout_splits [::tbs_clock::split_fanout $block cts_split]
+set span_splits   [::tbs_clock::split_span $block $::env(TBS_CLOCK_SPAN_UM) cts_split]
+utl::info FLW 972 "clock split: $fanout_splits buffers for fanout, $span_splits for span"
+
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -145,8 +145,9 @@ lassign $bounds low high
 report [expr {$utilization >= $low && $utilization <= $high}] utilization \
   [format "%.1f%% of the core without the keep-out (cells %.0f um2, macros %.0f um2), target %s to %s%%" \
      $utilization $cell_area $macro_area $low $high]
-report [expr {abs([um [$core dx]] - 2460) <= 5 && abs([um [$core dy]] - 1540) <= 5}] "core size" \
-  [format "%.2f x %.2f um, target about 2460 x 1540" [um [$core dx]] [um [$core dy]]]
+# The outline at RTL freeze (doc/plan.rst, section 8, table 22).
+report [expr {abs([um [$core dx]] - 2540) <= 5 && abs([um [$core dy]] - 1587.5) <= 5}] "core size" \
+  [format "%.2f x %.2f um, target about 2540 x 1587.5" [um [$core dx]] [um [$core dy]]]
 
 # ---------------------------------------------------------------- macros
 # The pin edge is read from the placed pin shapes, so the orientation is
