@@ -31,7 +31,10 @@ set ::env(EXTRACT_ODB)  $::env(RESULTS_DIR)/5_route.odb
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
   [file join [file dirname $::env(POST_DENSITY_FILL_TCL)] extract.tcl] >@ stdout 2>@ stderr
-read_spef $spef
+# Sign-off's capacitance at each corner (flow/extract.tcl).
+set stem [file rootname $spef]
+read_spef -corner slow ${stem}_slow.spef
+read_spef -corner fast ${stem}_fast.spef
 eco_report before
 
 # ---------------------------------------------------------------- snapshot
@@ -72,6 +75,10 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 
 remove_fillers
 global_route -start_incremental
+
+# Drivers of long routed nets are sized up first, on the routed wires.
+source [file join [file dirname $::env(POST_DENSITY_FILL_TCL)] upsize.tcl]
+::tbs_upsize::run [expr {1.0 - $::env(CAP_MARGIN) / 100.0}] eco_upsize
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose

@@ -25,7 +25,10 @@ set ::env(EXTRACT_ODB)  $::env(RESULTS_DIR)/6_final.odb
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
   [file join $::env(TBS_FLOW_DIR) extract.tcl] >@ stdout 2>@ stderr
-read_spef $spef
+# Sign-off's capacitance at each corner (flow/extract.tcl).
+set stem [file rootname $spef]
+read_spef -corner slow ${stem}_slow.spef
+read_spef -corner fast ${stem}_fast.spef
 
 proc eco_report {label} {
   puts "ECO $label"
@@ -66,77 +69,11 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------- clock nets
-# Each clock net keeps Liberty's fanout limit of 8. The tree builder left
-# some of its upper buffers with 16 loads, so their loads are split by
-# position into groups of at most 8, each behind a buffer of the driver's
-# size.
-# Antenna diodes count as load but not as fanout.
-proc sink_pins {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
-    lappend sinks $iterm
-  }
-  return $sinks
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-proc centroid {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
-}
-
-# Names hold escaped brackets, so pins and nets are found by exact name.
-proc timer_pins {iterms} {
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  return $pins
-}
-
-proc clock_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
-  }
-  return $nets
-}
-
-set split 0
-foreach net [clock_nets $block] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} continue
-  set sinks [sink_pins $net]
-  if {[llength $sinks] <= 8} continue
-  set sorted [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
-  }}} $sinks]
-  set groups [expr {([llength $sorted] + 7) / 8}]
-  set size   [expr {([llength $sorted] + $groups - 1) / $groups}]
-  set master [[$driver getInst] getMaster]
-  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-    set group [lrange $sorted $first [expr {$first + $size - 1}]]
-    insert_buffer -buffer_cell [$master getName] -net [sta::find_net [$net getName]] \
-      -load_pins [timer_pins $group] -location [centroid $group] \
-      -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
-    incr split
-  }
-}
+# Each clock net keeps Liberty's fanout limit of 8 (flow/clock_split.tcl,
+# which the tree stage runs too). Spans are not split here: the new nets
+# would have no parasitics until routed.
+source [file join $::env(TBS_FLOW_DIR) clock_split.tcl]
+set split [::tbs_clock::split_fanout $block eco_clock_split]
 utl::info FLW 960 "ECO: $split buffers split clock nets at the fanout limit"
 
 # ---------------------------------------------------------------- repair
@@ -144,6 +81,10 @@ utl::info FLW 960 "ECO: $split buffers split clock nets at the fanout limit"
 # smallest buffer and put 1.27 ns on a branch-gate enable of route 4. Delay
 # cells are therefore barred until the hold repair.
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+
+# Drivers of long routed nets are sized up first, on the routed wires.
+source [file join $::env(TBS_FLOW_DIR) upsize.tcl]
+::tbs_upsize::run [expr {1.0 - $::env(CAP_MARGIN) / 100.0}] eco2_upsize
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -verbose
@@ -218,3 +159,16 @@ check_placement
 global_connect
 
 orfs_write_db $::env(TBS_ECO_DIR)/6_1_fill.odb
+
+# ---------------------------------------------------------------- after
+# The result, extracted afresh, against the same limits.
+set after $::env(TBS_ECO_DIR)/6_1_eco_after.spef
+set ::env(EXTRACT_ODB)  $::env(TBS_ECO_DIR)/6_1_fill.odb
+set ::env(EXTRACT_SPEF) $after
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+  [file join $::env(TBS_FLOW_DIR) extract.tcl] >@ stdout 2>@ stderr
+set stem [file rootname $after]
+read_spef -corner slow ${stem}_slow.spef
+read_spef -corner fast ${stem}_fast.spef
+eco_report after
+report_check_types -max_slew -max_capacitance -max_fanout -violators

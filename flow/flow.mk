@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
 PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl global_connect.tcl)
 CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl clock_split.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk fastroute.tcl)
-FINAL_INPUTS     = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl)
+FINAL_INPUTS     = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl upsize.tcl)
 
 # ---------------------------------------------------------------- content stamps
 # A stage runs again when the hash of its inputs, chained with the previous
@@ -90,7 +90,7 @@ final: route
 # that sign-off reads.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
-ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl)
+ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl upsize.tcl clock_split.tcl)
 ECO_ROUTED  = TBS_ECO_DIR=$(ECO_RESULTS) TBS_FLOW_DIR=$(FLOW_ROOT)/flow \
               TBS_ECO_SETUP_MARGIN=0.05 TBS_ECO_HOLD_MARGIN=0.08 \
               TBS_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
