@@ -58,3 +58,9 @@ reason = "Gray-coded pointers of the command FIFO, whose top bit synthesis share
 scheme = "qualified"
 from   = ["u_cmd_cdc.entry_storage*"]
 reason = "command FIFO words, read in the clk domain only behind the synchronized write pointer"
+
+# ---------------------------------------------------------------- decks
+# The kit's extra rules are left out, as a release of over 10,000 cells
+# leaves them out. On route 4 two of them had not finished after 95 minutes.
+[decks]
+extra_rules = false
