@@ -50,6 +50,12 @@ signoff: eco
 	grep -q '^FAIL' $(SIGNOFF_OUT)-own.log && status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF, Liberty and SPEF a corner, netlist and SDC a mode, from the
+# database that sign-off reads, into build/handoff.
+
+include flow/handoff.mk
+
 # ---------------------------------------------------------------- continuous integration
 
 ci: test ci-flow
