@@ -357,10 +357,10 @@ corner. Table 7 gives the areas.
    utilization                           55.32%
    ====================================  ==============  ===========
 
-The die is 2,480.16 x 1,562.68 um (aspect 1.587) and the core 2,460.00 x 1,538.46 um (aspect
-1.599). The core in the database is 1.54 um lower than ``CORE_AREA`` in ``flow/config.mk``,
-because it holds a whole number of rows (407 rows of 3.78 um). The keep-out is measured from that
-edge (x 2,270.08 to 2,470.08 um, y 1,349.80 to 1,549.80 um).
+Route-2 was laid out on the first core. Its die is 2,480.16 x 1,562.68 um (aspect 1.587) and its
+core 2,460.00 x 1,538.46 um (aspect 1.599). That core is 1.54 um lower than the ``CORE_AREA`` it
+was built with, because it holds a whole number of rows (407 rows of 3.78 um). The keep-out is
+measured from that edge (x 2,270.08 to 2,470.08 um, y 1,349.80 to 1,549.80 um).
 
 Table 8 gives the verdicts.
 

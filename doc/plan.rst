@@ -462,50 +462,58 @@ buffers (9.1 to 38.1 um2), which averages 11.0 um2.
 
 With the macros the instances cover 1,203,010 + 692,266 = 1,895,276 um2. At 52% this needs
 1,895,276 / 0.52 = 3,644,762 um2 outside the keep-out, or 3,684,762 um2 with it, which at 1.6:1 is
-2,428 x 1,518 um. The macro columns and logic strips of section 5.2 fill a width of 2,460 um, and the
-first core is 2,460 x 1,540 um (1.60:1), 3,748,400 um2 without the keep-out. On this estimate its
-utilization is 50.6%. It reaches 52% at 746,158 um2 of standard cells, which is 24.1 um2 for each
-planned logic cell. The outline is re-derived from the measured cell area at RTL freeze.
+2,428 x 1,518 um. The macro columns and logic strips of the first floorplan filled a width of
+2,460 um, and the first core was 2,460 x 1,540 um (1.60:1), 3,748,400 um2 without the keep-out. On
+this estimate its utilization is 50.6%. It reaches 52% at 746,158 um2 of standard cells, which is
+24.1 um2 for each planned logic cell. The routed cells came out larger, so the outline was
+re-derived from their measured area at RTL freeze (section 8, Table 22). The laid-out core is that
+outline on the site and row grid, 2,540.16 x 1,587.60 um (5,292 sites of 0.48 um by 420 rows of
+3.78 um, aspect 1.600), in a die of 2,560.32 x 1,610.28 um. On it the instances of route 4 give
+52.0% without the keep-out. Sections 5.2 to 5.4 describe this core.
 
 5.2 Regions
 -----------
 
-Table 13 gives the first placement, with x from the west core edge. Both macro columns are stacked
-from the north edge down.
+Table 13 gives the placement on the core at freeze, with x from the west core edge. Both macro
+columns are stacked from the north edge down.
 
 .. table:: Table 13. Floorplan regions
 
-   =================  =================  ===================================================
-   Region             x (um)             Contents
-   =================  =================  ===================================================
-   west strip         0 to 240           lane FIFOs in pin order (lane 0 north), merge,
-                                         window
-   histogram column   260 to 945.5       H0 (R0, pins south), channel A, H1 (MX, pins
-                                         north), H2 (R0) back to back with H1, channel B,
-                                         H3 (MX)
-   centre column      965.5 to 1,360     search unit between the histogram channel mouths,
-                                         band unit, frame control, event writer
-   event column       1,380 to 2,164.5   E0 (R0), channel C, E1 (MX), E2 (R0), channel D,
-                                         E3 (MX)
-   east strip         2,184.5 to 2,460   replay filter, downlink arbiter and output
-                                         registers, below the keep-out
-   south band         below the columns  command FIFO, decoder and configuration, clock and
-                                         reset entry
-   keep-out           2,260 to 2,460     north-east corner, y 1,340 to 1,540, no cells, no
-                                         signal or supply wires
-   =================  =================  ===================================================
+   =================  ====================  ===================================================
+   Region             x (um)                Contents
+   =================  ====================  ===================================================
+   west strip         0 to 240.16           lane FIFOs in pin order (lane 0 north), merge,
+                                            window
+   histogram column   260.16 to 945.65      H0 (R0, pins south), channel A, H1 (MX, pins
+                                            north), H2 (R0) back to back with H1, channel B,
+                                            H3 (MX)
+   centre column      965.65 to 1,440.16    search unit between the histogram channel mouths,
+                                            band unit, frame control, event writer
+   event column       1,460.16 to 2,244.64  E0 (R0), channel C, E1 (MX), E2 (R0), channel D,
+                                            E3 (MX)
+   east strip         2,264.64 to 2,540.16  replay filter, downlink arbiter and output
+                                            registers, below the keep-out
+   south band         below the columns     command FIFO, decoder and configuration, clock and
+                                            reset entry
+   keep-out           2,340.16 to 2,540.16  north-east corner, y 1,387.60 to 1,587.60, no
+                                            cells, no signal or supply wires
+   =================  ====================  ===================================================
 
 Hn is ``u_hist_ram[n]`` and En is ``u_event_ram[n]``. The two macros of each bank face one channel.
-Every macro keeps a 20 um halo on its non-channel edges. The widths check as follows.
+Every macro keeps a 20 um halo on its non-channel edges inside the core. H0 and E0 stand at the
+north core edge, so their back halos fall outside it. The column offsets of 260 and 1,460 um are
+rounded to the 0.48 um site grid, and the widths check as follows.
 
-* Histogram column: 685.5 um for a 685.49 um macro, with 20 um halos to the west strip (240 to 260)
-  and to the centre column (945.5 to 965.5).
-* Event column: 784.5 um for a 784.48 um macro, with halos from 1,360 to 1,380 and from 2,164.5 to
-  2,184.5. The keep-out starts at x = 2,260, clear of the column and its halo.
-* Width: 240 + 20 + 685.5 + 20 + 394.5 + 20 + 784.5 + 20 + 275.5 = 2,460 um.
+* Histogram column: 685.49 um, the macro width, with 20 um halos to the west strip (240.16 to
+  260.16) and to the centre column (945.65 to 965.65).
+* Event column: 784.48 um, the macro width, with halos from 1,440.16 to 1,460.16 and from 2,244.64
+  to 2,264.64. The keep-out starts at x = 2,340.16, 75.52 um clear of the halo.
+* Width: 240.16 + 20 + 685.49 + 20 + 474.51 + 20 + 784.48 + 20 + 275.52 = 2,540.16 um.
 
-Table 14 checks the column heights against the core height of 1,540 um. The two back-to-back macros
-of each column are 40 um apart, one halo each.
+Table 14 checks the column heights against the core height of 1,587.60 um. The back-to-back macros
+1 and 2 of each column are two halos (40 um) apart, because their abutting back edges broke the
+kit's Metal2 spacing rule (M2.b) along the seam. In height, only the south end of each column
+takes a halo.
 
 .. table:: Table 14. Column height check (um)
 
@@ -514,28 +522,29 @@ of each column are 40 um apart, one halo each.
    =========================  =============  =============
    four macros                879.08         765.36
    two channels               240.00         240.00
-   column                     1,119.08       1,005.36
-   north and south halos      40.00          40.00
    back-to-back gap           40.00          40.00
-   total                      1,199.08       1,085.36
-   left for the south band    340.92         454.64
+   column                     1,159.08       1,045.36
+   south halo                 20.00          20.00
+   total                      1,179.08       1,065.36
+   left for the south band    408.52         522.24
    =========================  =============  =============
 
-Table 15 gives the macro origins that follow, before snapping to the placement grid.
+Table 15 gives the lower-left corner of each placed macro, from the floorplan log less the core
+origin (10.08, 11.34 um).
 
 .. table:: Table 15. Macro placement
 
    ========  ==================  ===========  ==========  ===========  ==============
    Macro     Instance            x (um)       y (um)      Orient.      Pins face
    ========  ==================  ===========  ==========  ===========  ==============
-   H0        ``u_hist_ram[0]``   260.00       1,300.23    R0           channel A
-   H1        ``u_hist_ram[1]``   260.00       960.46      MX           channel A
-   H2        ``u_hist_ram[2]``   260.00       700.69      R0           channel B
-   H3        ``u_hist_ram[3]``   260.00       360.92      MX           channel B
-   E0        ``u_event_ram[0]``  1,380.00     1,328.66    R0           channel C
-   E1        ``u_event_ram[1]``  1,380.00     1,017.32    MX           channel C
-   E2        ``u_event_ram[2]``  1,380.00     785.98      R0           channel D
-   E3        ``u_event_ram[3]``  1,380.00     474.64      MX           channel D
+   H0        ``u_hist_ram[0]``   260.16       1,367.83    R0           channel A
+   H1        ``u_hist_ram[1]``   260.16       1,028.06    MX           channel A
+   H2        ``u_hist_ram[2]``   260.16       768.29      R0           channel B
+   H3        ``u_hist_ram[3]``   260.16       428.52      MX           channel B
+   E0        ``u_event_ram[0]``  1,460.16     1,396.26    R0           channel C
+   E1        ``u_event_ram[1]``  1,460.16     1,084.92    MX           channel C
+   E2        ``u_event_ram[2]``  1,460.16     853.58      R0           channel D
+   E3        ``u_event_ram[3]``  1,460.16     542.24      MX           channel D
    ========  ==================  ===========  ==========  ===========  ==============
 
 5.3 Channels
@@ -546,19 +555,21 @@ or record writer, the capture registers of both macros and the hold-repair cells
 The width is two capture zones of 60 um, one for the macro on each side. The search unit takes
 either histogram bank through one register stage at the channel mouths on the centre column. The
 event channels open west to the event writer and east to the replay unit. Table 16 compares the
-planned cells of each region with its area, at 19.9 um2 a logic cell and 16.33 um2 a delay cell.
+planned cells of each region with its area, at 19.9 um2 a logic cell, 63.50 um2 a capture flop and
+16.33 um2 a delay cell. The strips and the centre column are taken over the full core height, the
+east strip below the keep-out, and the south band below the halos of the two columns.
 
 .. table:: Table 16. Region fill estimate
 
    ======================  ============  ================================  ===========  ========
    Region                  Area (um2)    Cells                             Cells (um2)  Fill
    ======================  ============  ================================  ===========  ========
-   west strip              369,600       6,600                             131,340      36%
-   channel A or B          82,260        1,750 and 450 delay cells         42,174       51%
-   channel C or D          94,140        400, 128 capture, 450 delay       23,437       25%
-   centre column           607,530       11,900                            236,810      39%
-   east strip              369,170       3,500                             69,650       19%
-   south band              590,366       4,200                             83,580       14%
+   west strip              381,278       6,600                             131,340      34%
+   channel A or B          82,259        1,750 and 450 delay cells         42,174       51%
+   channel C or D          94,138        400, 128 capture, 450 delay       23,437       25%
+   centre column           753,332       11,900                            236,810      31%
+   east strip              382,312       3,500                             69,650       18%
+   south band              689,723       4,200                             83,580       12%
    ======================  ============  ================================  ===========  ========
 
 The histogram channels are the densest regions. They also carry the escape routing of each
@@ -567,19 +578,29 @@ two-port macro's 120 functional pins and the tie cells of its 224 unused pins.
 5.4 Pins
 --------
 
-Pins follow the data flow, as Table 17 gives. Pins on the west and east edges are on Metal3 and
-those on the south edge on Metal2.
+Pins follow the data flow, as Table 17 gives, with positions from the core's south-west corner.
+Pins on the west and east edges are on Metal3 and those on the south edge on Metal2. The lane,
+downlink and command groups keep their port order within their spans.
 
 .. table:: Table 17. Pin sides
 
-   =====  ===========================================================  ====  =========
-   Edge   Ports                                                        Pins  Edge (um)
-   =====  ===========================================================  ====  =========
-   west   ``ev_valid``, ``ev_ready``, ``ev_data`` in lane order         204      1,540
-   east   ``dl_valid``, ``dl_ready``, ``dl_data``, below the keep-out    66      1,340
-   south  command ports, ``clk``, ``rst_n``, ``scan_en``,                56      2,460
-          ``test_mode``, ``scan_in``, ``scan_out``
-   =====  ===========================================================  ====  =========
+   =====  ================================================  ====  =========  ======================
+   Edge   Ports                                             Pins  Edge (um)  Span (um)
+   =====  ================================================  ====  =========  ======================
+   west   ``ev_data``, ``ev_ready``, ``ev_valid`` by lane    204   1,587.60   y 15.00 to 1,577.60
+   east   ``dl_data``, ``dl_valid``, ``dl_ready``             66   1,387.60   y 8.66 to 1,367.60
+   south  ``scan_en``, ``test_mode``, ``scan_in``             10   2,540.16   x 1,020 to 1,180
+   south  ``clk``, ``rst_n``                                   2              x 1,190 to 1,210
+   south  ``scan_out``                                         8              x 1,220 to 1,380
+   south  ``cmd_clk``, ``cmd_rst_n``, ``cmd_valid``,          36              x 1,480 to 1,980
+          ``cmd_ready``, ``cmd_data``
+   =====  ================================================  ====  =========  ======================
+
+The west edge is split into six lane groups at a pitch of 261.27 um, each 256.27 um long with a
+5 um gap below it, lane 0 at the north (1,321.33 to 1,577.60) and lane 5 at the south (15.00 to
+271.27). The east pins run from 20 um above the die's south edge to 20 um below the keep-out. The
+core clock and reset enter at the mouth of the centre column, where the clock trunk starts, with
+the scan pins on either side and the command ports below the event column.
 
 5.5 Layers and power grid
 -------------------------
@@ -733,6 +754,7 @@ edges.
    utilization without the keep-out          50.6% planned        55.4% on the first core
    ========================================  ===================  ===================
 
-The routed layouts so far use the first core, on which the measured cells give 55.4%. The outline
-at freeze is the floorplan of the next full run. Its macro columns and strips keep their widths,
-and the added 80 um of width and 47.5 um of height go to the centre column and the south band.
+Route 4, the layouts before it and the placement of cts-2 used the first core, on which the
+measured cells give 55.4%. The outline at freeze, on the site and row grid of section 5.1, is used
+by every later layout. Its macro columns and strips keep their widths, and the added 80 um of
+width and 47.5 um of height go to the centre column and the south band.
