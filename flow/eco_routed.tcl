@@ -76,6 +76,10 @@ source [file join $::env(TBS_FLOW_DIR) clock_split.tcl]
 set split [::tbs_clock::split_fanout $block eco_clock_split]
 utl::info FLW 960 "ECO: $split buffers split clock nets at the fanout limit"
 
+# ---------------------------------------------------------------- port registers
+source [file join $::env(TBS_FLOW_DIR) port_skew.tcl]
+::tbs_port::balance clk $::env(TBS_PORT_SKEW_NS) sg13g2_buf_4 eco_port_skew
+
 # ---------------------------------------------------------------- repair
 # With the weak buffers barred, repair_design took a delay cell as the
 # smallest buffer and put 1.27 ns on a branch-gate enable of route 4. Delay

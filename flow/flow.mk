@@ -90,9 +90,9 @@ final: route
 # that sign-off reads.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
-ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl upsize.tcl clock_split.tcl)
+ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl upsize.tcl clock_split.tcl port_skew.tcl)
 ECO_ROUTED  = TBS_ECO_DIR=$(ECO_RESULTS) TBS_FLOW_DIR=$(FLOW_ROOT)/flow \
-              TBS_ECO_SETUP_MARGIN=0.05 TBS_ECO_HOLD_MARGIN=0.08 \
+              TBS_ECO_SETUP_MARGIN=0.05 TBS_ECO_HOLD_MARGIN=0.08 TBS_PORT_SKEW_NS=0.35 \
               TBS_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 ECO_STEPS   = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
               $(ORFS) $(ECO_ROUTED) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco && \
