@@ -152,7 +152,10 @@ global_route -end_incremental
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
   -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
-if {[repair_antennas]} {
+# Each detailed route after diodes can break another net's ratio, so the
+# repair repeats. On route 5 one pass left _10226_ at 237 against 200.
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas]} break
   detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
     -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
 }
