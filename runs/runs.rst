@@ -11,7 +11,9 @@ Runs up to cts-1 and route-1 used ``FIFO_DEPTH`` 8, later runs 12. Eco-1 is the 
 routing tried on a copy of route 2, and route-4 is the first run with timing-driven placement and
 that repair in the flow, and its last-fix row is the database of ``make signoff``. A slack
 shown as met has no miss at that stage. Cts-2 is the floorplan with 40 um macro seams, timed in
-the flow's own mode after the tree.
+the flow's own mode after the tree. Route-5 is the first run on the outline at RTL freeze, its
+CTS row in the flow's own mode, its final row the extracted layout before that stage's repair,
+and its two last-fix rows judged by sign-off before and after the port-skew repair.
 
 .. table:: Table 1. Runs
 
@@ -31,4 +33,8 @@ the flow's own mode after the tree.
    route-4  sign-off   met       0.0       -0.016     0         0    872,899     route-4.rst
    route-4  last fix   +0.059    0.0       +0.079     0         0    874,497     route-4.rst
    cts-2    CTS        +0.15     0.0       +0.07      --        --   836,547     route-4.rst
+   route-5  CTS        +0.29     0.0       +0.07      --        --   836,604     route-5.rst
+   route-5  final      -2.469    -21.565   -0.079     0         0    --          route-5.rst
+   route-5  last fix   +0.190    0.0       +0.088     0         0    876,727     route-5.rst
+   route-5  last fix   +0.149    0.0       +0.088     0         0    876,773     route-5.rst
    =======  =========  ========  ========  =========  ========  ===  ==========  ======================

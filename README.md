@@ -10,76 +10,68 @@ downlink packets. Configuration arrives as typed packets on a 32-bit command str
 domain. The block is one flat level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the
 slow corner. Because it is one level, sign-off's timing is already flat.
 
-![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/route-4.png)
+![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/route-5.png)
 
-*Route 4 after the last-fix stage, cells coloured by unit (runs/route-4.rst).*
+*Route 5 after the last-fix stage, registers coloured by unit (runs/route-5.rst).*
 
 ## Targets and results
 
 The figures below come from the runs named in the last column (records in `runs/`). The block is
-**not signed off**: the last `make signoff` run (route 4, variant `base-eco`) passed every
-check of the sign-off command but electrical, clocks and DRC, and the items under "Open" are not
-met.
+**not signed off**: the last complete `make signoff` run (route 5, second sign-off) passed every
+check of the sign-off command but one antenna net, for which the flow was then changed.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.059 ns, both modes, every corner met | route 4 sign-off |
-| Hold, every corner | slack >= 0 | +0.079 ns (fast corner) | route 4 sign-off |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.149 ns, both modes, every corner met | route 5 sign-off |
+| Hold, every corner | slack >= 0 | +0.088 ns (fast corner) | route 5 sign-off |
 | Sustained throughput | >= 1.0 event/cycle | 1.0000 | bench `test=workload` |
 | Band latency after the close | <= 450 cycles | 416 worst over all runs | bench, all runs |
-| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | route 4 sign-off (size) |
-| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | route 4 sign-off |
-| Utilization without the keep-out | about 52% | 55.48% (874,497 um2 of cells) | `make check-layout` on route 4 |
-| Idle standard-cell power | <= 15% of full load | 12.2% (routed, SPEF) | `make check-power` on route 4 |
-| Partial-load power | <= 40% of full load | 27.7% (routed, SPEF) | `make check-power` on route 4 |
-| Flops behind a clock gate | >= 90% | 99.4% (7,375 flops, 198 gates) | `make check-gating` on route 4 |
-| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `make check-isolation` on route 4 |
-| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `make check-keepout` on route 4 |
-| TopMetal2 | nothing drawn | nothing in the database or GDS | `make check-topmetal2` on route 4 |
-| Static IR drop | <= 2% per rail | pass | route 4 sign-off (ir) |
-| Slew, capacitance, fanout | Liberty's limits | 2 macro input pins at 0.685 ns (0.595), 5 drivers up to 334 fF (300) | route 4 sign-off |
-| Clock-pin slew | <= 150 ps | 325 ps on 5 of 7,375 pins | route 4 sign-off |
-| DRC, LVS | clean | LVS pass; DRC 2,327 M2.b markers where two macro pairs abut | route 4 sign-off |
+| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | route 5 sign-off (size) |
+| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | route 5 sign-off |
+| Utilization without the keep-out | about 52% | 52.09% (876,773 um2 of cells) | `make check-layout` on route 5 |
+| Outline | near 1.6:1 | core 2,540.16 x 1,587.60 um (1.600) | route 5 |
+| Idle standard-cell power | <= 15% of full load | 11.1% (routed, SPEF) | `make check-power` on route 5 |
+| Partial-load power | <= 40% of full load | 26.9% (routed, SPEF) | `make check-power` on route 5 |
+| Flops behind a clock gate | >= 90% | 99.4% (7,375 flops) | `make check-gating` on route 5 |
+| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `make check-isolation` on route 5 |
+| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `make check-layout` on route 5 |
+| TopMetal2 | nothing drawn | nothing in the database or GDS | `make check-layout` on route 5 |
+| Static IR drop | <= 2% per rail | 0.09% | route 5 sign-off (ir) |
+| Slew, capacitance, fanout | Liberty's limits | none over | route 5 sign-off (electrical) |
+| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 128 ps, 0.395 ns | route 5 sign-off (clocks) |
+| Antennas | ratio <= 200 | 1 net at 237 | route 5 sign-off (antenna) |
+| DRC, LVS | clean | both clean (the kit's main rules) | route 5 sign-off |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | `make test` |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `make test`, `runs/mutants-2.rst` |
 
-Route 4 is the whole flow of commit `13943f5` through `make eco` (variant `base-eco`), judged by
-`make signoff` (runs/route-4.rst). Power, gating, isolation, scan shift, the four-state check and
-the layout checks ran on the same database.
+Route 5 is the whole flow from an empty `build/` at commit `3edcb12`, with the stages after
+routing run again as their inputs changed up to commit `1f427fa`, judged by `make signoff`
+(runs/route-5.rst). Power, gating, isolation, scan shift, the four-state check and the layout
+checks ran on the same database. The block is one flat level, so sign-off's timing is already
+flat.
 
 ## Status
 
 Closed: the specification, the design plan and the review table (`doc/`), the RTL (frozen at
 `163c2ad`, doc/plan.rst section 8), the reference model and the twelve-run testbench, coverage and
-mutants, the constraints of both modes, and a routed layout with its GDS that meets setup and
-hold in both modes at every corner with extracted parasitics. Sign-off passes on that layout for
-the bench on both netlists, equivalence, RTL match, structure, crossings, placement, macros, the
-grid, routing, antennas, power, IR drop, LVS, parasitics, corners, the SDC, constraints and
-exceptions. The project's own checks pass on it: scan shift through all eight chains, the
-four-state reset check, the power ratios, the gating fraction, operand isolation, skew and
-insertion delay, the keep-out, utilization and TopMetal2.
+mutants, the constraints of both modes, the floorplan on the outline derived at freeze, and a
+routed layout with its GDS. On that layout sign-off passes setup and hold in both modes at every
+corner, slew, capacitance and fanout, the clock checks, DRC (main rules), LVS, IR drop and every
+other check but antenna. The project's own checks pass on it: scan shift through all eight
+chains, the four-state reset check, the power ratios, the gating fraction, operand isolation, skew
+and insertion delay, the keep-out, utilization and TopMetal2. `make handoff` writes the views for
+chip integration (doc/integration.rst).
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-- slew on two event RAM inputs and capacitance on five drivers at the slow corner, because the
-  flow's repair reads nominal parasitics while sign-off's slow corner adds 12% of capacitance,
-- clock-pin slew of 325 ps on five registers of one event-buffer leaf net, whose registers lie
-  420 um apart,
-- DRC, with 2,327 M2.b markers of the kit's back-end deck along the seams where the backs of
-  macros 1 and 2 of each column abut; `flow/macros.tcl` now keeps those backs 40 um apart, as the
-  plan gives, but no routed layout has that floorplan yet,
-- utilization of 55.48% on the first core, while the outline derived at freeze is not yet laid
-  out.
+- one net (`_10226_`) at an antenna ratio of 237 against 200 after the last-fix stage's single
+  round of antenna repair; the stage now repeats the repair, and no complete sign-off run has
+  judged that change yet,
+- the kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out
+  (`signoff/tbs.toml`),
+- the plan's own idle budget of 10% is missed (11.1%), while the specification's 15% is met.
 
-The plan's own idle budget of 10% is missed (12.2%), while the specification's 15% is
-met. The hand-off views (LEF, Liberty) are not written yet.
-
-Figures in this file come from the flow of commit `13943f5` and the runs named above. Commits
-`0becfbf` (macro seams) and `415f9a8` (delay cells barred from the final-stage repair) then
-changed flow inputs, so `make signoff` on this checkout builds a new layout whose figures are not
-yet measured. A placement and tree with the new seams gave +0.15 ns setup and +0.07 ns hold in
-the flow's own mode (cts-2 in `runs/runs.rst`). `make ci` passed on a clean clone of `0becfbf`
-in about 12 minutes.
+`signoff/pending` is empty, so any miss fails the sign-off run.
 
 ## Tools
 
@@ -96,6 +88,7 @@ signed off), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its b
 | `make final` | synthesis through routing and the repair on extracted parasitics, into `build/flow` (variant `base`) |
 | `make eco` | the last fixes on the routed database, its final report and GDS (variant `base-eco`) |
 | `make signoff` | all of the above as far as inputs changed, then `signoff run` with every check and every own check on `base-eco` |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode, into `build/handoff` |
 | `make checks`, `make check-layout` | the project's own checks one by one |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` is a local folder and is never
