@@ -14,6 +14,7 @@ shown as met has no miss at that stage. Cts-2 is the floorplan with 40 um macro 
 the flow's own mode after the tree. Route-5 is the first run on the outline at RTL freeze, its
 CTS row in the flow's own mode, its final row the extracted layout before that stage's repair,
 and its two last-fix rows judged by sign-off before and after the port-skew repair.
+Route-6 is ``make signoff`` from a clean clone, which gave ``SIGNOFF PASS``.
 
 .. table:: Table 1. Runs
 
@@ -37,4 +38,5 @@ and its two last-fix rows judged by sign-off before and after the port-skew repa
    route-5  final      -2.469    -21.565   -0.079     0         0    --          route-5.rst
    route-5  last fix   +0.190    0.0       +0.088     0         0    876,727     route-5.rst
    route-5  last fix   +0.149    0.0       +0.088     0         0    876,773     route-5.rst
+   route-6  sign-off   +0.224    0.0       +0.088     0         0    876,849     route-6.rst
    =======  =========  ========  ========  =========  ========  ===  ==========  ======================
