@@ -51,9 +51,9 @@ run that covers each one.
         widths made the thresholds of beam 0 about              beam's thresholds in parallel within 12       band_latency_cycles`` in  goal 450
         55 cycles late, so bands were ready about               cycles.                                       every run with a close
         454 cycles after the close against 450.
-   R9   With leaf gates only and 10% of about 5,200   serious   Two levels of gating, with a branch gate for  placement and routed      12.2% idle,
-        flops ungated, idle power was about 42% of              each unit branch enabled by a registered      power reports             27.7% partial,
-        full load and partial load about 50%. With              activity flag, at least 98% of the flops      (``scripts/power``)       route 4
+   R9   With leaf gates only and 10% of about 5,200   serious   Two levels of gating, with a branch gate for  placement and routed      11.1% idle,
+        flops ungated, idle power was about 42% of              each unit branch enabled by a registered      power reports             26.9% partial,
+        full load and partial load about 50%. With              activity flag, at least 98% of the flops      (``scripts/power``)       route 6
         every flop gated, a flat tree of 110 leaf               gated, and an idle budget of 10%.
         gates still gave about 17% at idle.
    R10  The macro columns were as wide as the macros  medium    The logic strips give up the halo width       CI floorplan check        pass

@@ -757,4 +757,6 @@ edges.
 Route 4, the layouts before it and the placement of cts-2 used the first core, on which the
 measured cells give 55.4%. The outline at freeze, on the site and row grid of section 5.1, is used
 by every later layout. Its macro columns and strips keep their widths, and the added 80 um of
-width and 47.5 um of height go to the centre column and the south band.
+width and 47.5 um of height go to the centre column and the south band. On route 6 (runs/route-6.rst), the
+signed-off layout on that outline, the cells cover 876,849 um2 and the utilization without the
+keep-out is 52.09%.
