@@ -86,3 +86,7 @@ max = 450
 [[goal]]
 figure = "macro_area_um2"          # four RM_IHPSG13_2P_512x32 and four RM_IHPSG13_1P_512x64
 min = 1203000
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 52% utilization without the keep-out, 1.6:1
+max = 4130000
