@@ -2,7 +2,16 @@
 # flow.mk  Implementation targets of the tbs block
 # ============================================================================
 
-FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# OpenROAD's detailed placement gave a different database when the checkout
+# path had another length (2,632 against 2,633 cells mirrored from the same
+# input), so every stage runs through a link of fixed length in /tmp, and
+# PWD names the link.
+FLOW_CHECKOUT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_LINK     := /tmp/tbs-flow-$(shell printf '%s' '$(FLOW_CHECKOUT)' | sha256sum | cut -c1-12)
+FLOW_LINKED   := $(shell ln -sfn $(FLOW_CHECKOUT) $(FLOW_LINK) && readlink $(FLOW_LINK))
+$(if $(filter $(FLOW_CHECKOUT),$(FLOW_LINKED)),,$(error flow.mk: could not link $(FLOW_LINK) to $(FLOW_CHECKOUT)))
+
+FLOW_ROOT    := $(FLOW_LINK)
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
@@ -12,7 +21,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tbs/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 DESIGN_JSON  ?= $(FLOW_ROOT)/design.json
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+ORFS = env -u OLDPWD PWD=$(FLOW_ROOT) $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DESIGN_JSON=$(DESIGN_JSON)
 
