@@ -34,7 +34,9 @@ include scripts/checks.mk
 # give, and the target fails if any of them does.
 FINAL_RESULTS = build/flow/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
 FINAL_CHECKS  = ODB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(FINAL_RESULTS)/6_final.v \
-                SPEF=$(FINAL_RESULTS)/6_final.spef CHECKS_RESULTS=$(FINAL_RESULTS)
+                SPEF=$(FINAL_RESULTS)/6_final.spef CHECKS_RESULTS=$(FINAL_RESULTS) \
+                CLOCK_SPEF_SLOW=$(FINAL_RESULTS)/6_1_eco_after_slow.spef \
+                CLOCK_SPEF_FAST=$(FINAL_RESULTS)/6_1_eco_after_fast.spef
 OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation check-layout
 
 signoff: eco

@@ -164,6 +164,14 @@ The check fails when idle exceeds 15% or partial load 40% of full load, when a r
 with ``BENCH PASS`` on the netlist, or when less than 95% of the pins have activity. The plan's
 idle budget of 10% is printed with its verdict but does not decide the result.
 
+Beside ``report_power.log`` the script writes ``power.csv`` into its report folder
+(``build/checks/power/``), one row per load and ``report_power`` group with the internal,
+switching, leakage and total power in mW. Each row also names the run, its window and verdict,
+the clock rates counted from the toggles of ``clk`` and ``cmd_clk`` in the window's activity, the
+share of annotated pins, the corner with the nominal voltage and temperature of the standard-cell
+Liberty, the parasitics and the Liberty files read. An old table is removed at the start, so a
+run that stops early leaves none. The hand-off figures are read from this table.
+
 3.5 Operand isolation
 ---------------------
 
@@ -213,7 +221,8 @@ this. A target succeeds only when its check fails with the expected line.
 
 Four checks hold the routed layout to the clock, keep-out, layer and size targets of the Fecamp-TBS
 Design Plan that the sign-off command does not measure. They read the final database, its SPEF and
-its GDS, and ``make check-layout`` runs them in about 80 seconds. Table 4 lists the inputs and
+its GDS, and ``make check-layout`` runs them, the clock tree at three corners, in about 100
+seconds. Table 4 lists the inputs and
 limits. The file defaults point at the ``base`` variant, and ``CHECKS_RESULTS`` moves all three to
 another variant.
 
@@ -223,7 +232,9 @@ another variant.
    Variable                    Default                                   Read by
    ==========================  ========================================  ============================
    ``FINAL_ODB``               ``6_final.odb``                           all four
-   ``FINAL_SPEF``              ``6_final.spef``                          clock tree
+   ``FINAL_SPEF``              ``6_final.spef``                          clock tree, typical
+   ``CLOCK_SPEF_SLOW``         ``FINAL_SPEF``                            clock tree, slow
+   ``CLOCK_SPEF_FAST``         ``FINAL_SPEF``                            clock tree, fast
    ``FINAL_GDS``               ``6_final.gds``                           TopMetal2
    ``SDC``                     ``constraints/tbs.sdc``                   clock tree
    ``KEEPOUT_UM``              from ``flow/config.mk`` (200)             keep-out, utilization
@@ -245,6 +256,7 @@ checks.
    ``check-clocktree``         sinks of each clock, insertion       every register and macro clock pin is
                                delay and skew at the slow corner    reached by exactly one clock, limits
                                                                     held where set
+   ``check-clocktree-typ``     the same at the typical corner       as above
    ``check-clocktree-fast``    the same at the fast corner          as above
    ``check-keepout``           instances and shapes in the          none
                                keep-out
@@ -265,13 +277,19 @@ Logs go to ``build/checks/layout_*.log`` and work files to ``build/checks/layout
 ``scripts/check_clock_tree.tcl`` reads the Liberty files of one corner, the database, the SDC in
 the ``func`` mode and the SPEF in OpenROAD. The slow corner uses
 ``sg13g2_stdcell_slow_1p08V_125C`` and the ``slow_1p08V_125C`` files of both macros, and the fast
-corner ``sg13g2_stdcell_fast_1p32V_m40C`` and the macros' ``fast_1p32V_m55C`` files. Both read the
-same SPEF. The script sets ``::clock_tree_built`` before it reads the SDC, so the port budgets are
+corner ``sg13g2_stdcell_fast_1p32V_m40C`` and the macros' ``fast_1p32V_m55C`` files. The typical
+corner uses the ``typ_1p20V_25C`` files of cells and macros and the nominal SPEF. The slow and
+fast corners read ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST``, which default to the nominal SPEF.
+Sign-off and the timing models scale it by 1.12 and 0.88, and with the scaled files (an ECO
+variant's ``6_1_eco_after_slow.spef`` and ``6_1_eco_after_fast.spef``) the slow ``clk`` tree of
+route 6 reads 0.15 ns later at its latest register and its skew equals sign-off's. The script sets ``::clock_tree_built`` before it reads the SDC, so the port budgets are
 taken from the built tree, and unsets ``SDC_TEST_PINS_FREE``, so ``scan_en`` and ``test_mode`` are
 held low as in the functional mode. Every clock is then propagated.
 
 Every register clock pin and macro clock pin that the timer finds is listed in
-``clock_pins_<corner>.txt`` with its clock and insertion delay. The insertion delay counts from the
+``clock_pins_<corner>.txt`` with its clock and insertion delay. ``clock_tree_<corner>.csv`` gives
+for each clock the registers alone, without the macro pins: their count, mean, earliest and latest
+insertion delay, the earliest and latest register, and the SPEF read. The insertion delay counts from the
 clock edge at the port, so it includes the delay of the driving cell that the SDC places on the
 port. It is the mean of the early and late arrival of the rising edge, which cancels the 5%
 on-chip variation of the SDC. Skew is the spread of these delays, once over the registers and once

@@ -16,25 +16,29 @@ sign-off reads. Table 1 lists them with the corner or mode that each one serves.
 
 .. table:: Table 1. Hand-off views
 
-   =================  ============  ==========================================================
-   File               Serves        Content
-   =================  ============  ==========================================================
-   ``tbs.gds``        every corner  full layout with cells and macros, top cell ``tbs``
-   ``tbs.lef``        every corner  abstract: outline, pins, supply straps, obstructions
-   ``tbs.v``          every corner  power-free netlist of the routed block
-   ``tbs_slow.lib``   slow corner   timing model at 1.08 V, 125 C, functional mode
-   ``tbs_typ.lib``    typical       timing model at 1.20 V, 25 C, functional mode
-   ``tbs_fast.lib``   fast corner   timing model at 1.32 V, -40 C, functional mode
-   ``tbs_slow.spef``  slow corner   extracted capacitance times 1.12
-   ``tbs_typ.spef``   typical       nominal extraction
-   ``tbs_fast.spef``  fast corner   extracted capacitance times 0.88
-   ``tbs_func.sdc``   mode func     block constraints, ``scan_en`` and ``test_mode`` held at 0
-   ``tbs_shift.sdc``  mode shift    block constraints, ``scan_en`` and ``test_mode`` held at 1
-   ``tbs_views.txt``  index         each file with its corner or mode and its SHA-256
-   =================  ============  ==========================================================
+   ==================  ============  ==========================================================
+   File                Serves        Content
+   ==================  ============  ==========================================================
+   ``tbs.gds``         every corner  full layout with cells and macros, top cell ``tbs``
+   ``tbs.lef``         every corner  abstract: outline, pins, supply straps, obstructions
+   ``tbs.v``           every corner  power-free netlist of the routed block
+   ``tbs_slow.lib``    slow corner   timing model at 1.08 V, 125 C, functional mode
+   ``tbs_typ.lib``     typical       timing model at 1.20 V, 25 C, functional mode
+   ``tbs_fast.lib``    fast corner   timing model at 1.32 V, -40 C, functional mode
+   ``tbs_slow.spef``   slow corner   extracted capacitance times 1.12
+   ``tbs_typ.spef``    typical       nominal extraction
+   ``tbs_fast.spef``   fast corner   extracted capacitance times 0.88
+   ``tbs_func.sdc``    mode func     block constraints, ``scan_en`` and ``test_mode`` held at 0
+   ``tbs_shift.sdc``   mode shift    block constraints, ``scan_en`` and ``test_mode`` held at 1
+   ``tbs_power.csv``   typical       power by load and group, supply current and static drop
+                                     per rail (section 5)
+   ``tbs_clocks.csv``  every corner  clock insertion delay and port-register skew (section 3)
+   ``tbs_views.txt``   index         each file with its corner or mode and its SHA-256
+   ==================  ============  ==========================================================
 
 The timing models serve a chip that times the block as a cell. The netlist, the SPEF files and the
-SDC files serve flat timing of the block inside the chip.
+SDC files serve flat timing of the block inside the chip. The two figure files are generated from
+the reports of the sign-off run, and their first line names the generator and the reports.
 
 2. Outline and layers
 =====================
@@ -58,11 +62,28 @@ gives it in block coordinates, with the origin at the south-west corner.
 
 The keep-out is the 200 x 200 um corner of the core reserved for the chip's process and temperature
 monitor. The block places no cell there and draws no signal or supply wire there, nor between it
-and the die edge. ``tbs.lef`` therefore leaves that corner free of obstructions on every layer. The
-outline in the LEF is still the whole rectangle, so a monitor placed in the corner overlaps the
-block's outline, which the chip's placement must allow.
+and the die edge. ``tbs.lef`` therefore leaves that corner free of obstructions on every layer.
 
-2.2 Layers
+2.2 Monitor placement
+---------------------
+
+The monitor is placed in the free corner of Table 2, which is 210.08 um wide and 211.34 um tall
+up to the die corner, so a monitor of up to 200 x 200 um fits inside the keep-out with the margin
+of the core edge to spare. In chip coordinates the corner is the block's origin plus the
+coordinates of Table 2, with the block in its R0 orientation.
+
+``tbs.lef`` gives the outline as one rectangle (``CLASS BLOCK``, ``SIZE 2560.32 BY 1610.28``)
+with no ``OVERLAP`` shapes, so the monitor's outline overlaps the block's. The chip's placement
+and its overlap check must accept that overlap in the free corner alone. The obstructions show
+where the block may not be overlapped, because every layer from Metal1 to TopMetal1 is obstructed
+up to the edge of the free corner.
+
+The block has no pins on the north edge and none on the east edge above y = 1,378.94 um, and its
+TopMetal1 straps east of x = 2,350.24 um stop at y = 1,397.30 um. The monitor's signal and supply
+wires therefore reach it from outside the north or east die edge, or from above on TopMetal2
+(section 2.4), and never cross the block on Metal1 to TopMetal1.
+
+2.3 Layers
 ----------
 
 The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 and TopMetal1.
@@ -83,12 +104,27 @@ Table 3 gives what each layer holds and what the abstract shows.
    TopMetal2   nothing                                           no obstruction
    ==========  ================================================  ================================
 
-TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
-kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run side by
-side for over 50 um) applies to the chip's wires there, because the block draws nothing on that
-layer.
+2.4 TopMetal2
+-------------
 
-2.3 Supplies
+TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
+block draws nothing on TopMetal2, in the database or in the GDS, and ``check-topmetal2`` found no
+shape there in route 6 (make signoff on a clean clone of ``d101500``). Over the block the chip must
+keep to the rules below.
+
+* The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run
+  side by side for over 50 um) applies to every chip wire over the block, its supply straps and
+  rings included. Two of the chip's supply straps wider than 5 um that run side by side across the
+  block are such a pair. The block has no TopMetal2 shape that could meet the rule, so only the
+  chip's DRC checks it.
+* TopVia2 may land only on the block's ``VDD`` and ``VSS`` pin straps (section 2.5). The rest of
+  TopMetal1 is obstructed in ``tbs.lef``.
+* The chip's supply straps must cross every pin strap pair, because the block's static drop
+  (section 5.2) was computed with each strap held at the supply over its whole length. The drop in
+  TopMetal1 between two TopVia2 landings therefore counts against the chip's share.
+* Over the keep-out the block reserves nothing on TopMetal2, and the monitor's needs apply.
+
+2.5 Supplies
 ------------
 
 The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``, which also feeds the SRAM arrays.
@@ -100,9 +136,9 @@ straps with TopVia2, and ``tbs.lef`` lists every strap as a port of its pin.
 
 The static drop limit of 2% on each rail holds for the chip's drop down to the straps and the
 block's drop below them together, because the two add. The block's own drop, fed at every strap,
-is in its sign-off report.
+and the share left to the chip are given in section 5.2.
 
-2.4 Pins
+2.6 Pins
 --------
 
 Signal pins follow the data flow, as Table 4 gives. South pins are Metal2 shapes of 0.20 x
@@ -150,21 +186,50 @@ by ``set_max_delay -ignore_clock_latency`` with no hold check.
    shift   ``cmd_clk``  40.0         1.200         0.050         1, 1
    ======  ===========  ===========  ============  ============  ==========================
 
-The block has eight scan chains. Chain 7 runs on ``cmd_clk`` and chains 0 to 6 on ``clk``. Both
-resets are asserted asynchronously and released through synchronizers inside the block, and each
-must stay low for at least 80 ns (Interface Specification, section 9). In shift mode
-``test_mode`` routes them past the synchronizers.
+The resets and the scan chains are given in section 6.
 
-3.2 Port budgets
+3.2 Clock insertion delay
+-------------------------
+
+The chip's clock tree must allow for the insertion delay of Table 6, measured by the clock tree
+check on route 6 (make signoff on a clean clone of ``d101500``) and written to
+``tbs_clocks.csv``. The delay counts from the clock edge at the port, driven by ``sg13g2_buf_4``
+as in the constraints, to the clock pin of every register. It is the mean of the early and late
+arrival, so the 5% on-chip variation cancels. The slow and fast corners read the extraction
+scaled by 1.12 and 0.88, as sign-off and the timing models do, and the typical corner the nominal
+one.
+
+.. table:: Table 6. Clock insertion delay, route 6, functional mode (ns)
+
+   ===========  ======  =========  ========  ========  ========
+   Clock        Corner  Registers  Earliest  Mean      Latest
+   ===========  ======  =========  ========  ========  ========
+   ``clk``      slow    7,231      2.484     3.322     4.195
+   ``clk``      typ     7,231      1.595     2.109     2.703
+   ``clk``      fast    7,231      1.078     1.429     1.837
+   ``cmd_clk``  slow    144        0.866     0.916     0.938
+   ``cmd_clk``  typ     144        0.554     0.586     0.601
+   ``cmd_clk``  fast    144        0.376     0.397     0.407
+   ===========  ======  =========  ========  ========  ========
+
+The earliest ``clk`` register is ``u_merge.frame_merge_drops[3]`` at the slow corner and
+``u_merge.merge_drops[1]`` at the others. The latest is ``u_event_buf.read_done[1]`` at the slow
+corner and ``u_event_buf.last_read[2]`` at the others. The 12 macro clock pins lie inside the
+``clk`` spread. On ``cmd_clk`` the latest register is ``u_cmd_cdc.entry_storage[2].stored[14]``
+at every corner. The timing models give the same tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` without the port's driving cell (section 4.2), which is about 0.2 ns less
+at the slow corner.
+
+3.3 Port budgets
 ----------------
 
-The block was closed to the budgets of Table 6, which are the time left outside the block. Each
+The block was closed to the budgets of Table 7, which are the time left outside the block. Each
 counts from the mean clock arrival at the block's port registers, and each SDC names the register
 clock pin nearest that mean at all three corners as the ``-reference_pin`` of its delays. Every
 input is assumed to be driven by ``sg13g2_buf_4``, and every output to see 10 fF, 30 fF on the
 downlink.
 
-.. table:: Table 6. Port budgets
+.. table:: Table 7. Port budgets
 
    ==============================================  =========  ============  ============
    Ports                                           Clock      func (ns)     shift (ns)
@@ -181,7 +246,28 @@ downlink.
 The resets have no input delay. Their paths are bounded by one core period instead, so a timer's
 report of two unconstrained inputs names exactly these.
 
-3.3 SDC files
+3.4 Port-register skew
+----------------------
+
+The budgets hold only while every port register is clocked close to the mean arrival that they
+count from. Table 8 gives the mean and the largest departure from it in the functional mode, from
+the sign-off report of route 6 (make signoff on a clean clone of ``d101500``), against the limits
+that sign-off applies. The shift mode has the same tree and a limit of 1.2 ns.
+
+.. table:: Table 8. Port-register skew, route 6, functional mode (ns)
+
+   ===========  ======  ==============  =====  =====  =====  ==============================================
+   Clock        Corner  Port registers  Mean   Skew   Limit  Register farthest from the mean
+   ===========  ======  ==============  =====  =====  =====  ==============================================
+   ``clk``      slow    2,523           3.325  0.346  0.5    ``u_event_buf.macro_capture[2].fields[14]``
+   ``clk``      typ     2,523           2.111  0.224  0.5    ``u_event_buf.macro_capture[2].fields[14]``
+   ``clk``      fast    2,523           1.430  0.150  0.5    ``u_config.frame_apply_count[0]``
+   ``cmd_clk``  slow    130             0.917  0.032  0.6    ``u_cmd_cdc.cmd_ready``
+   ``cmd_clk``  typ     130             0.587  0.024  0.6    ``u_cmd_cdc.cmd_ready``
+   ``cmd_clk``  fast    130             0.398  0.010  0.6    ``u_cmd_cdc.entry_storage[2].stored[14]``
+   ===========  ======  ==============  =====  =====  =====  ==============================================
+
+3.5 SDC files
 -------------
 
 ``tbs_func.sdc`` and ``tbs_shift.sdc`` are written by ``write_sdc`` from ``constraints/tbs.sdc``
@@ -197,10 +283,10 @@ when it times the block flat. The functional SDC is the one that goes with the t
 -----------
 
 Each timing model is written in an OpenROAD session of its own, with that corner's Liberty files
-and SPEF alone, as Table 7 gives. With several corners loaded in one session, the model's arcs
+and SPEF alone, as Table 9 gives. With several corners loaded in one session, the model's arcs
 take the slow corner's delays, so the fast model would hide hold misses at the chip.
 
-.. table:: Table 7. Corners
+.. table:: Table 9. Corners
 
    =======  ======================================  ======================================  ================
    Corner   Standard cells                          SRAM macros                             Parasitics
@@ -235,14 +321,143 @@ physical-only cells (fill, tap and the ``sg13g2_antennanp`` diodes), while the S
 from the whole layout and name the diode pins. A timer that reads them on ``tbs.v`` warns about
 those pins (STA-1648, STA-1650) and skips them.
 
-5. Building the views
+5. Power and supply
+===================
+
+5.1 Power by load
+-----------------
+
+The power was measured on the routed netlist of route 6 (make signoff on a clean clone of
+``d101500``) with its extracted parasitics, by ``report_power`` on the activity of the
+testbench's three power runs, each over the window in which its load holds. Table 10 gives it by
+``report_power`` group. The clock, sequential, combinational and macro columns are internal and
+switching power, and the leakage of every group is gathered in its own column, so each total is
+the sum of its row.
+
+.. table:: Table 10. Power by load, route 6, typical corner (mW)
+
+   =========  =======  ==========  =============  =========  =======  =========
+   Load       Clock    Sequential  Combinational  Macro (e)  Leakage  Total (e)
+   =========  =======  ==========  =============  =========  =======  =========
+   idle       3.104    0.186       0.000          0.000      0.016    3.306
+   partial    5.812    1.596       0.541          0.416      0.016    8.381
+   full       18.642   7.958       3.028          5.219      0.016    34.864
+   =========  =======  ==========  =============  =========  =======  =========
+
+Figures marked (e) are estimates. The macro power rests on the kit's typical SRAM Liberty views
+(``RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``), whose internal power is one scalar value per
+pin event, and no other corner was measured. The leakage column holds 0.003 mW of SRAM leakage
+from the same views. The standard-cell power, which the power targets are set on, is 3.303, 7.962
+and 29.642 mW, so idle is 11.1% and partial load 26.9% of full load against limits of 15% and
+40%. Table 11 gives the conditions of each load.
+
+.. table:: Table 11. Conditions of the power figures
+
+   =========  ==================  =======================  ===========  ===========
+   Load       Testbench run       Window (ns)              ``clk``      ``cmd_clk``
+                                                           (MHz)        (MHz)
+   =========  ==================  =======================  ===========  ===========
+   idle       ``test=idle``       4,339.3 to 30,427.3      115.0        50.0
+   partial    ``test=partial``    5,930.7 to 89,342.7      115.0        50.0
+   full       ``test=workload``   11,174.4 to 107,804.3    115.0        50.0
+   =========  ==================  =======================  ===========  ===========
+
+Every load was measured at the typical corner, with ``sg13g2_stdcell_typ_1p20V_25C`` at a supply
+of 1.20 V and 25 C and the nominal extraction. The clock rates are counted from the activity of
+each window. The windows hold 3,000, 9,593 and 11,113 ``clk`` cycles. The idle run has clocks
+running, no events and no search, and the partial run two beams at one event every eight cycles.
+``tbs_power.csv`` holds this table and the one of section 5.2, with the SRAM views of each load.
+
+5.2 Supply current and static drop
+----------------------------------
+
+The block has one supply pair, so ``VDD`` and ``VSS`` carry the same current. Table 12 gives the
+current and the static drop of each rail from the sign-off report of route 6 (make signoff on a
+clean clone of ``d101500``). Sign-off computes the drop from its own power of the whole
+``test=workload`` run (130,987.8 ns, 29.16 mW at the typical corner), with an ideal supply along
+every TopMetal1 pin strap. The chip's share is what the 2% limit leaves to the chip's grid down to
+the straps.
+
+.. table:: Table 12. Supply current and static drop, route 6
+
+   ======  ============  ==========  ==========  ============  ============  ================
+   Rail    Current (mA)  Worst drop  Worst drop  Average drop  Chip's share  Worst point (um)
+                         (mV)        (%)         (mV)          (%)
+   ======  ============  ==========  ==========  ============  ============  ================
+   VDD     24.30         0.777       0.065       0.087         1.935         995.1, 635.5
+   VSS     24.30         1.130       0.094       0.088         1.906         998.6, 639.2
+   ======  ============  ==========  ==========  ============  ============  ================
+
+The sustained full load of Table 10 draws 34.86 mW, 20% more than the whole run, which is about
+29.1 mA a rail. Scaled by the same ratio, the worst drop would be about 0.93 mV on ``VDD`` and
+1.35 mV on ``VSS`` (0.113%). These two figures are estimates, because no drop analysis ran on
+that activity. Both worst points lie near x = 1,000 um, between the strap pairs at x = 928 and
+1,028 um.
+
+6. Resets and scan
+==================
+
+6.1 Resets
+----------
+
+Both resets are asserted asynchronously and released through two-stage synchronizers inside the
+block (Interface Specification, section 9). Table 13 gives what the chip must provide.
+
+.. table:: Table 13. Resets
+
+   ==============  ===================================  =============================================
+   Reset           Minimum low time                     After release
+   ==============  ===================================  =============================================
+   ``rst_n``       four ``cmd_clk`` cycles (80 ns)      both histogram banks are cleared in 384
+                                                        ``clk`` cycles, and ``ev_ready`` rises after
+                                                        the clear
+   ``cmd_rst_n``   four ``cmd_clk`` cycles (80 ns)      ``cmd_ready`` rises when the command FIFO has
+                                                        room and neither side holds a reset
+   ==============  ===================================  =============================================
+
+The minimum covers both synchronizers and the reset handshake between the clocks. The Interface
+Specification, section 9, gives the effect of each reset alone and sets no order between them, so
+the chip may release them together or in either order. No port accepts a transfer while the logic
+behind it is in reset, and ``cmd_ready`` stays low while either reset or its synchronized copy in
+the other clock is asserted, so commands sent early simply wait. ``rst_n`` clears every
+configuration copy, and the configuration must be sent again after it. ``cmd_rst_n`` alone keeps
+the configuration and loses only the words in the command FIFO and a partial packet.
+
+6.2 Scan chains
+---------------
+
+Table 14 gives the eight scan chains of route 6 (make signoff on a clean clone of ``d101500``),
+whose lengths the scan shift check measured on the routed netlist. Chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
+
+.. table:: Table 14. Scan chains, route 6
+
+   ======  ===========  ========  ===============  ================
+   Chain   Clock        Length    Scan input       Scan output
+   ======  ===========  ========  ===============  ================
+   0 to 6  ``clk``      1,033     ``scan_in[k]``   ``scan_out[k]``
+   7       ``cmd_clk``  144       ``scan_in[7]``   ``scan_out[7]``
+   ======  ===========  ========  ===============  ================
+
+The tester shifts with ``scan_en`` and ``test_mode`` high, which is the shift mode of Table 5,
+and both clocks at 40 ns (25 MHz). It must hold ``rst_n`` and ``cmd_rst_n`` high while it shifts,
+because ``test_mode`` routes both resets past their synchronizers straight to the flops. All eight
+chains shift at once, so a load or unload takes 1,033 cycles (41.3 us). ``scan_in`` is applied and
+``scan_out`` sampled within the shift budgets of Table 7 (10 ns outside the block). The scan
+shift check drove both clocks in phase, changed ``scan_in`` at the falling edge, and passed 12 loads
+of 1,129 cycles through every chain with each of the 7,375 registers in its recorded place. The
+order of the registers in each chain is in ``scan_chains.txt`` of the routed results, one line per
+register in shift order from the scan input.
+
+7. Building the views
 =====================
 
 ``make handoff`` first brings the flow up to date through ``make eco`` and then writes the views
 from its results. ``make handoff HANDOFF_RESULTS=folder`` writes them from a finished results
-folder and runs no flow stage. Table 8 lists the settings.
+folder and runs no flow stage. Table 15 lists the settings.
 
-.. table:: Table 8. Make settings
+.. table:: Table 15. Make settings
 
    ===================  ==========================================  ========================================
    Variable             Default                                     Use
@@ -250,6 +465,12 @@ folder and runs no flow stage. Table 8 lists the settings.
    ``HANDOFF_RESULTS``  ``build/flow/results/ihp-sg13g2/tbs/``      folder with ``6_final.odb``,
                         ``base-eco``                                ``6_final.gds`` and ``6_final.v``
    ``HANDOFF_DIR``      ``build/handoff``                           output folder, logs in ``logs/``
+   ``HANDOFF_SIGNOFF``  ``build/signoff``, the ``SIGNOFF_OUT`` of   sign-off report: ``report.json`` and
+                        ``make signoff``                            ``ir/VDD.log``, ``ir/VSS.log``
+   ``HANDOFF_CHECKS``   ``build/checks``                            own checks' reports: ``power.log``,
+                                                                    ``power/power.csv``,
+                                                                    ``layout_clocktree*.log`` and
+                                                                    ``layout/clock_tree_*.csv``
    ``HANDOFF_THREADS``  4                                           threads of each OpenROAD session
    ``HANDOFF_JOBS``     2                                           sessions at once
    ``HANDOFF_TIMEOUT``  3600                                        seconds allowed for each session
@@ -257,16 +478,37 @@ folder and runs no flow stage. Table 8 lists the settings.
 
 The target removes the old views, copies the GDS and the netlist, extracts the three SPEF files
 and then writes the abstract, the three timing models and the two SDC files, each in its own
-session of ``flow/handoff.tcl``. It then runs the check of section 6 and writes
+session of ``flow/handoff.tcl``. It then runs the check of section 8 and writes
 ``tbs_views.txt``. At 4 threads and 2 sessions at once the whole target takes about 90 s.
 
-6. Checks
+``flow/handoff_figures.py`` writes ``tbs_power.csv`` and ``tbs_clocks.csv`` in the same target,
+or alone with ``make handoff-figures``. It runs no tool and only reads the reports of Table 15.
+The power figures come from the table that ``scripts/power.py`` writes beside its
+``report_power`` log, the supply figures from the sign-off report and its drop logs, and the clock
+figures from the tables of the clock tree check at the three corners and the sign-off report's
+port-register skew. The script fails with a ``FIGURES FAIL`` line, and leaves neither file, when a
+report, a load, a group, a rail, a corner or a clock is missing or a figure does not parse. It also
+fails when the sign-off report was made from another database than ``HANDOFF_RESULTS``, by the
+digest that the report records, and when the drop logs solved another power than the report
+gives. The first line of each file names the reports and their verdicts.
+
+Each file is comma-separated. ``tbs_power.csv`` holds two tables separated by a blank line, one
+row per load and one row per rail, and ``tbs_clocks.csv`` one row per clock and corner. The
+clock figures follow the extraction that the clock tree check read at each corner, which the
+``parasitics`` column names. The own checks of ``make signoff`` read the nominal extraction at
+every corner unless ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` name the scaled files. Route 6's
+power table, its typical clock tree and its clock trees with the scaled extraction
+(``6_1_eco_after_slow.spef`` and ``6_1_eco_after_fast.spef``) were measured after the run on its
+database, with the own checks of this checkout. The power check gave the same figures and verdict
+as in the run.
+
+8. Checks
 =========
 
 ``make handoff`` fails unless every view passes ``flow/handoff_check.tcl``, which can also be run
-alone on a folder with ``make handoff-check HANDOFF_DIR=folder``. Table 9 lists what it holds.
+alone on a folder with ``make handoff-check HANDOFF_DIR=folder``. Table 16 lists what it holds.
 
-.. table:: Table 9. Hand-off check
+.. table:: Table 16. Hand-off check
 
    ====================  ===========================================================================
    View                  Holds
@@ -284,9 +526,20 @@ alone on a folder with ``make handoff-check HANDOFF_DIR=folder``. Table 9 lists 
                          to typical to fast
    ``tbs_*.sdc``         ``clk`` at the mode's period, ``scan_en`` and ``test_mode`` held at the
                          mode's level, clocks propagated
+   ``tbs_power.csv``     the generator line, a load table and a rail table with every column in
+                         order, rows ``idle``, ``partial`` and ``full`` and ``VDD`` and ``VSS``, every
+                         field filled and every figure a number, no negative power, each total the
+                         sum of its row within the rounding of its figures, totals rising from idle
+                         to partial to full, a positive current and a drop within its limit
+   ``tbs_clocks.csv``    the generator line, every column in order, a row for each clock at each
+                         corner, every figure a number, the mean between the earliest and the
+                         latest register, the port skew within its limit, and a mean insertion
+                         that falls from slow to typical to fast
    ====================  ===========================================================================
 
 ``make handoff-bad`` runs the same check on a spoiled copy of the views in ``build/handoff-bad``,
 with the typical SPEF removed, the shift SDC emptied, the clock pin renamed and a TopMetal2
-obstruction added in the LEF, and the slow model put in place of the fast one under the fast
-corner's name. It succeeds only if the check fails on each of them.
+obstruction added in the LEF, the slow model put in place of the fast one under the fast
+corner's name, the leakage of the partial load blanked in ``tbs_power.csv`` and the typical
+``cmd_clk`` row left out of ``tbs_clocks.csv``. It succeeds only if the check fails on each of
+them.

@@ -27,6 +27,9 @@ foreach {key name} {skew CLOCK_SKEW_MAX_NS insertion CLOCK_INSERTION_MAX_NS} {
   dict set limits $key $value
 }
 
+set table [file join $::env(LAYOUT_WORK) clock_tree_$corner.csv]
+file delete -force $table
+
 foreach library $::env(LAYOUT_LIBERTY) { read_liberty $library }
 read_db $::env(LAYOUT_ODB)
 
@@ -38,6 +41,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(LAYOUT_SPEF)
+puts "parasitics $::env(LAYOUT_SPEF)"
 
 set block [ord::get_db_block]
 
@@ -105,6 +109,7 @@ set unclocked {}
 set multiple {}
 set delays {}
 set sinks {}
+set register_sinks {}
 set reached_registers {}
 set reached_macros {}
 set pin_list [open [file join $::env(LAYOUT_WORK) clock_pins_$corner.txt] w]
@@ -132,6 +137,7 @@ foreach pin [all_registers -clock_pins] {
     dict set reached_macros $label 1
   } else {
     dict set reached_registers [$inst getName] 1
+    dict lappend register_sinks $clocks [list $delay $label]
   }
   puts $pin_list [format "%-8s %-8s %10.4f  %s" $clocks $kind $delay $label]
 }
@@ -172,6 +178,29 @@ foreach clock $clock_names {
   }
 }
 foreach line $extremes { puts $line }
+
+# ---------------------------------------------------------------- register table
+# Registers alone, without the macro clock pins, for the hand-off figures.
+set rows {}
+foreach clock $clock_names {
+  if {![dict exists $register_sinks $clock]} continue
+  set ordered [lsort -real -index 0 [dict get $register_sinks $clock]]
+  set values  [lmap sink $ordered {lindex $sink 0}]
+  set mean    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  lassign [lindex $ordered 0] earliest earliest_pin
+  lassign [lindex $ordered end] latest latest_pin
+  set earliest_pin [string map {\\ {}} $earliest_pin]
+  set latest_pin   [string map {\\ {}} $latest_pin]
+  puts [format "%-8s registers: mean %.3f ns, earliest %.3f ns at %s, latest %.3f ns at %s" \
+          $clock $mean $earliest $earliest_pin $latest $latest_pin]
+  lappend rows [format "%s,%s,%d,%.6f,%.6f,%.6f,%s,%s,%s" $clock $corner [llength $values] $mean \
+                  $earliest $latest $earliest_pin $latest_pin $::env(LAYOUT_SPEF)]
+}
+set file [open $table w]
+puts $file "# clock_tree_$corner.csv  Written by scripts/check_clock_tree.tcl"
+puts $file "clock,corner,registers,mean_ns,earliest_ns,latest_ns,earliest_register,latest_register,parasitics"
+foreach row $rows { puts $file $row }
+close $file
 
 set register_count [dict size $registers]
 set macro_count    [dict size $macro_clock_pins]

@@ -45,7 +45,8 @@ endef
 .PHONY: checks checks-bad check-netlist check-cells check-cells-bad check-compare check-compare-bad \
         check-gating check-gating-bad check-scan check-scan-bad check-xcheck check-xcheck-bad \
         check-power check-power-bad check-isolation check-isolation-bad \
-        check-layout check-layout-bad check-clocktree check-clocktree-fast check-clocktree-bad \
+        check-layout check-layout-bad check-clocktree check-clocktree-typ check-clocktree-fast \
+        check-clocktree-bad \
         check-keepout check-keepout-bad check-topmetal2 check-topmetal2-bad \
         check-utilization check-utilization-bad
 
@@ -107,7 +108,8 @@ check-xcheck-bad:
 
 # ---------------------------------------------------------------- power and isolation
 check-power:
-	$(call run_check,power,$(CHECKS_PYTHON) scripts/power.py $(DESIGN_INPUT) --sdc $(SDC) $(if $(SPEF),--spef $(SPEF)))
+	$(call run_check,power,$(CHECKS_PYTHON) scripts/power.py $(DESIGN_INPUT) --sdc $(SDC) $(if $(SPEF),--spef $(SPEF)) \
+	  --work $(CHECKS_DIR)/power)
 
 check-power-bad:
 	$(call run_bad_check,power_bad,$(CHECKS_PYTHON) scripts/power.py $(DESIGN_INPUT) --sdc $(SDC) \
@@ -122,9 +124,14 @@ check-isolation-bad:
 
 # ---------------------------------------------------------------- routed layout
 # The layout checks read the routed database, its SPEF and its GDS. Limits
-# left empty are reported without a verdict.
+# left empty are reported without a verdict. The slow and fast clock-tree
+# runs take the nominal SPEF unless the extraction scaled for their corner is
+# named, e.g. the 6_1_eco_after_slow.spef and 6_1_eco_after_fast.spef of an
+# ECO variant, which is what sign-off and the timing models use.
 FINAL_ODB              ?= $(CHECKS_RESULTS)/6_final.odb
 FINAL_SPEF             ?= $(CHECKS_RESULTS)/6_final.spef
+CLOCK_SPEF_SLOW        ?= $(FINAL_SPEF)
+CLOCK_SPEF_FAST        ?= $(FINAL_SPEF)
 FINAL_GDS              ?= $(CHECKS_RESULTS)/6_final.gds
 KEEPOUT_UM             ?= $(shell sed -n 's/^export *KEEPOUT_UM *= *//p' flow/config.mk)
 CLOCK_SKEW_MAX_NS      ?=
@@ -138,12 +145,14 @@ LAYOUT_SRAM_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_sram/lib
 LAYOUT_MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 LAYOUT_SLOW_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+LAYOUT_TYP_LIB  = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
 LAYOUT_FAST_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
 LAYOUT_MAP      = $(LAYOUT_KIT)/libs.tech/klayout/tech/sg13g2.map
 LAYOUT_OPENROAD = timeout 900 openroad -no_init -threads 2 -exit
 
-CLOCK_TREE_ENV = LAYOUT_SDC=$(SDC) LAYOUT_SPEF=$(FINAL_SPEF) \
+CLOCK_TREE_ENV = LAYOUT_SDC=$(SDC) \
                  CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS)
 
 # Writes a spoiled copy of the database: clock or keepout.
@@ -155,7 +164,8 @@ define spoil_layout
 	@grep '^spoiled' $(LAYOUT_BAD_DIR)/spoil_$(1).log
 endef
 
-check-layout: check-clocktree check-clocktree-fast check-keepout check-utilization check-topmetal2
+check-layout: check-clocktree check-clocktree-typ check-clocktree-fast check-keepout check-utilization \
+              check-topmetal2
 
 check-layout-bad: check-clocktree-bad check-keepout-bad check-utilization-bad check-topmetal2-bad
 
@@ -163,18 +173,26 @@ check-layout-bad: check-clocktree-bad check-keepout-bad check-utilization-bad ch
 check-clocktree:
 	@mkdir -p $(LAYOUT_DIR)
 	$(call run_check,layout_clocktree,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(FINAL_ODB) LAYOUT_CORNER=slow \
-	  LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
+	  LAYOUT_SPEF=$(CLOCK_SPEF_SLOW) LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) \
+	  $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
+
+check-clocktree-typ:
+	@mkdir -p $(LAYOUT_DIR)
+	$(call run_check,layout_clocktree_typ,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(FINAL_ODB) LAYOUT_CORNER=typ \
+	  LAYOUT_SPEF=$(FINAL_SPEF) LAYOUT_LIBERTY="$(LAYOUT_TYP_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) \
+	  $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
 
 check-clocktree-fast:
 	@mkdir -p $(LAYOUT_DIR)
 	$(call run_check,layout_clocktree_fast,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(FINAL_ODB) LAYOUT_CORNER=fast \
-	  LAYOUT_LIBERTY="$(LAYOUT_FAST_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
+	  LAYOUT_SPEF=$(CLOCK_SPEF_FAST) LAYOUT_LIBERTY="$(LAYOUT_FAST_LIB)" LAYOUT_WORK=$(LAYOUT_DIR) \
+	  $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl)
 
 # The spoiled database has the clock pin of one flop disconnected.
 check-clocktree-bad:
 	$(call spoil_layout,clock)
 	$(call run_bad_check,layout_clocktree_bad,$(CLOCK_TREE_ENV) LAYOUT_ODB=$(LAYOUT_BAD_DIR)/clock.odb \
-	  LAYOUT_CORNER=slow LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_BAD_DIR) \
+	  LAYOUT_CORNER=slow LAYOUT_SPEF=$(FINAL_SPEF) LAYOUT_LIBERTY="$(LAYOUT_SLOW_LIB)" LAYOUT_WORK=$(LAYOUT_BAD_DIR) \
 	  $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl,^CLOCKTREE FAIL: slow: 1 of [0-9]+ registers reached by no clock)
 
 # ---------------------------------------------------------------- keep-out

@@ -19,7 +19,11 @@ IDLE_BUDGET = 0.10
 MINIMUM_ANNOTATION = 0.95
 STANDARD_CELL_GROUPS = ('Sequential', 'Combinational', 'Clock')
 ALL_GROUPS = STANDARD_CELL_GROUPS + ('Macro', 'Pad')
+CLOCKS = ('clk', 'cmd_clk')
 OPENROAD_SECONDS = 1800
+TABLE_COLUMNS = ('load', 'test', 'verdict', 'start_ns', 'end_ns', 'clk_mhz', 'cmd_clk_mhz', 'annotated_pct',
+                 'corner', 'voltage_v', 'temperature_c', 'parasitics', 'libraries',
+                 'group', 'internal_mw', 'switching_mw', 'leakage_mw', 'total_mw')
 
 
 class PowerError(Exception):
@@ -81,7 +85,10 @@ def parse_reports(lines, log):
     parasitics = next((line.split(' ', 1)[1] for line in lines if line.startswith('PARASITICS ')), None)
     if parasitics is None:
         raise PowerError(f'{log} does not say which parasitics were used')
-    reports = {'parasitics': parasitics}
+    libraries = [line.split(' ', 1)[1] for line in lines if line.startswith('LIBERTY ')]
+    if not libraries:
+        raise PowerError(f'{log} does not say which Liberty files were read')
+    reports = {'parasitics': parasitics, 'libraries': libraries}
     number = r'(-?[0-9.]+(?:e[-+]?[0-9]+)?)'
     for _, label in RUNS:
         counts = {}
@@ -105,6 +112,66 @@ def parse_reports(lines, log):
     return reports
 
 
+# ---------------------------------------------------------------- conditions
+def nominal_conditions(libraries):
+    cells = [path for path in libraries if os.path.basename(path).startswith('sg13g2_stdcell_')]
+    if len(cells) != 1:
+        raise PowerError(f'report_power read {len(cells)} standard-cell libraries, not one')
+    with open(cells[0]) as handle:
+        head = handle.read(20000)
+    values = []
+    for key in ('nom_voltage', 'nom_temperature'):
+        match = re.search(rf'\b{key}\s*:\s*(-?[0-9.]+)', head)
+        if not match:
+            raise PowerError(f'{cells[0]} gives no {key}')
+        values.append(float(match.group(1)))
+    corner = os.path.basename(cells[0])[len('sg13g2_stdcell_'):].rsplit('.', 1)[0]
+    return corner, values[0], values[1]
+
+
+# The clock rates come from the activity itself, so they are those that the
+# power was computed with.
+def clock_rates(saif):
+    with open(saif) as handle:
+        head = handle.read(2000)
+    scale = re.search(r'\(TIMESCALE\s+(\d+)\s*(ps|ns|fs)\)', head)
+    duration = re.search(r'\(DURATION\s+(\d+)\)', head)
+    if not scale or not duration:
+        raise PowerError(f'{saif} has no TIMESCALE or DURATION')
+    seconds = int(duration.group(1)) * int(scale.group(1)) * {'fs': 1e-15, 'ps': 1e-12, 'ns': 1e-9}[scale.group(2)]
+    counts = netlist_sim.toggles(saif)
+    rates = {}
+    for clock in CLOCKS:
+        if not counts.get(clock) or seconds <= 0:
+            raise PowerError(f'{saif} has no toggles on {clock}')
+        rates[clock] = counts[clock] / 2 / seconds / 1e6
+    return rates
+
+
+# ---------------------------------------------------------------- table
+def write_table(path, runs, reports, conditions, rates):
+    corner, voltage, temperature = conditions
+    libraries = ' '.join(os.path.basename(name).rsplit('.', 1)[0] for name in reports['libraries'])
+    rows = []
+    for _, label in RUNS:
+        run = runs[label]
+        report = reports[label]
+        share = 100.0 * report['annotated'] / max(1, report['annotated'] + report['unannotated'])
+        for group in ALL_GROUPS + ('Total',):
+            fields = [label, run['test'], run['verdict'] or 'none', f'{run["start"]:.1f}', f'{run["end"]:.1f}',
+                      f'{rates[label]["clk"]:.3f}', f'{rates[label]["cmd_clk"]:.3f}', f'{share:.2f}',
+                      corner, f'{voltage:g}', f'{temperature:g}', reports['parasitics'], libraries, group]
+            fields += [f'{watts * 1e3:.7g}' for watts in report['groups'][group]]
+            if any(',' in field for field in fields):
+                raise PowerError(f'a field of the power table holds a comma: {fields}')
+            rows.append(','.join(fields))
+    with open(path, 'w') as handle:
+        handle.write('# power.csv  Written by scripts/power.py from report_power.log\n')
+        handle.write(','.join(TABLE_COLUMNS) + '\n')
+        handle.write('\n'.join(rows) + '\n')
+    return path
+
+
 # ---------------------------------------------------------------- verdict
 def main():
     parser = argparse.ArgumentParser(description='Standard-cell power at idle, partial and full load.')
@@ -124,6 +191,9 @@ def main():
         inputs = [arguments.odb, arguments.sdc] + [path for path in (arguments.netlist, arguments.spef) if path]
         netlist_sim.require([os.path.abspath(path) for path in inputs])
         os.makedirs(arguments.work, exist_ok=True)
+        table = os.path.join(arguments.work, 'power.csv')
+        if os.path.exists(table):
+            os.remove(table)
         if not arguments.netlist:
             arguments.netlist = netlist_reader.from_database(os.path.abspath(arguments.odb),
                                                              os.path.join(arguments.work, 'database.v'))
@@ -138,6 +208,9 @@ def main():
         runs = activities(os.path.abspath(arguments.netlist), arguments.work, simulation)
         reports = power_reports(os.path.abspath(arguments.odb), os.path.abspath(arguments.sdc),
                                 os.path.abspath(arguments.spef) if arguments.spef else None, runs, arguments.work)
+        conditions = nominal_conditions(reports['libraries'])
+        rates = {label: clock_rates(runs[label]['saif']) for _, label in RUNS}
+        write_table(table, runs, reports, conditions, rates)
     except (PowerError, netlist_sim.SimulationError, netlist_reader.NetlistError, OSError,
             subprocess.TimeoutExpired) as error:
         print(f'POWER FAIL: {error}')
@@ -147,7 +220,11 @@ def main():
     print(f'netlist     {arguments.netlist}')
     print(f'database    {arguments.odb}')
     print(f'parasitics  {reports["parasitics"]}')
-    print('corner      typical (sg13g2_stdcell_typ_1p20V_25C, macros typ_1p20V_25C)')
+    print(f'corner      {conditions[0]} ({conditions[1]:g} V, {conditions[2]:g} C), '
+          f'{", ".join(os.path.basename(name) for name in reports["libraries"])}')
+    clocks = [f'{label} {rates[label]["clk"]:.1f} and {rates[label]["cmd_clk"]:.1f}' for _, label in RUNS]
+    print(f'clocks      clk and cmd_clk (MHz): {", ".join(clocks)}')
+    print(f'table       {table}')
     print()
     print(f'{"load":<9}{"bench":<7}{"window (ns)":>22}{"internal":>11}{"switching":>11}{"leakage":>10}'
           f'{"cells":>10}{"macros":>10}{"annotated":>11}')

@@ -5,9 +5,14 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # ---------------------------------------------------------------- libraries
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+set libraries [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
+foreach library $libraries {
+  read_liberty $library
+  puts "LIBERTY $library"
+}
 
 # ---------------------------------------------------------------- design
 read_db $::env(POWER_ODB)
