@@ -209,6 +209,28 @@ report-cts: cts
 report-final: final
 	$(call report_stage,final,6_final.odb,1,REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef)
 
+# Worst slack of any stored database in the flow's own mode and in the func
+# mode, e.g. make report-func ODB=.../6_final.odb SPEF=.../6_1_eco_after.spef.
+# SPEF names the stem of <stem>_slow.spef and <stem>_fast.spef, or else one
+# extraction for both corners. A database before the tree has ideal clocks.
+ODB  ?=
+SPEF ?=
+TREE ?= $(if $(filter 1_% 2_% 3_%,$(notdir $(ODB))),0,1)
+REPORT_FUNC_DIR = $(REPORT_DIR)/func
+
+.PHONY: report-func
+
+report-func:
+	@test -f "$(ODB)" || { echo "report-func: no database at ODB=$(ODB)"; exit 1; }
+	@mkdir -p $(REPORT_FUNC_DIR)
+	@for mode in flow func; do \
+	  log=$(REPORT_FUNC_DIR)/$(basename $(notdir $(ODB)))_$$mode.log; \
+	  REPORT_ODB=$(abspath $(ODB)) REPORT_MODE=$$mode REPORT_TREE=$(TREE) REPORT_SPEF=$(SPEF) \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_func.tcl RUN_LOG_NAME_STEM=report_func_$$mode \
+	    > $$log 2>&1; \
+	  grep '^REPORT_FUNC' $$log || { tail -5 $$log; echo "report-func: $$mode failed, see $$log"; exit 1; }; \
+	done
+
 # Hierarchical synthesis for the cell count by module only; the flow itself
 # synthesizes flat.
 synth-stat:

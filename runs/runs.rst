@@ -16,27 +16,39 @@ CTS row in the flow's own mode, its final row the extracted layout before that s
 and its two last-fix rows judged by sign-off before and after the port-skew repair.
 Route-6 is ``make signoff`` from a clean clone, which gave ``SIGNOFF PASS``.
 
+WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
+of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
+holds them, timed by ``make report-func`` on the run's stored database with the flow's parasitics.
+The flow's own mode leaves the test pins free, and on most of these databases its worst path runs
+from ``scan_en``, bounded at one core period, to a clock gate or an antenna diode. All func figures
+were timed afterwards on the stored databases by that target, and ``--`` marks a database that was
+not kept. The target reads the parasitics ahead of the constraints, as sign-off does, so that the
+port budgets count from a clock arrival with wires. On the route-4 CTS database this gives +0.289
+ns, against 0.159 ns from the same constraints read first. After routing it reads the stage's
+extraction, scaled per corner from route 5 on and nominal before. On the last-fix databases of
+routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the scaled one.
+
 .. table:: Table 1. Runs
 
-   =======  =========  ========  ========  =========  ========  ===  ==========  ======================
-   Run      Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
-   =======  =========  ========  ========  =========  ========  ===  ==========  ======================
-   place-1  placement  -4.934    -1266.2   -0.506     87,218    --   658,302     place-1-scan-order.rst
-   place-2  placement  -7.456    -2367.4   -0.503     111,045   --   --          place-1-scan-order.rst
-   place-3  placement  -3.162    -297.6    -0.395     6         --   648,100     place-1-scan-order.rst
-   cts-1    CTS        -0.368    -0.527    -0.080     468       --   754,889     cts-1.rst
-   route-1  route      --        --        --         0         0    --          route-2.rst
-   route-2  final      -2.641    -80.343   -0.103     0         0    868,581     route-2.rst
-   route-2  sign-off   -3.529    -175.2    -0.045     0         0    868,581     route-2.rst
-   eco-1    sign-off   -0.746    -7.614    met        --        0    --          eco-1.rst
-   place-5  placement  -0.650    -20.3     --         --        --   --          place-5.rst
-   route-4  CTS        0.159     0.0       0.078      --        --   --          route-4.rst
-   route-4  sign-off   met       0.0       -0.016     0         0    872,899     route-4.rst
-   route-4  last fix   +0.059    0.0       +0.079     0         0    874,497     route-4.rst
-   cts-2    CTS        +0.15     0.0       +0.07      --        --   836,547     route-4.rst
-   route-5  CTS        +0.29     0.0       +0.07      --        --   836,604     route-5.rst
-   route-5  final      -2.469    -21.565   -0.079     0         0    --          route-5.rst
-   route-5  last fix   +0.190    0.0       +0.088     0         0    876,727     route-5.rst
-   route-5  last fix   +0.149    0.0       +0.088     0         0    876,773     route-5.rst
-   route-6  sign-off   +0.224    0.0       +0.088     0         0    876,849     route-6.rst
-   =======  =========  ========  ========  =========  ========  ===  ==========  ======================
+   =======  =========  ========  =============  ========  =========  ========  ===  ==========  ======================
+   Run      Stage      WNS (ns)  Func WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+   =======  =========  ========  =============  ========  =========  ========  ===  ==========  ======================
+   place-1  placement  -4.934    --             -1266.2   -0.506     87,218    --   658,302     place-1-scan-order.rst
+   place-2  placement  -7.456    --             -2367.4   -0.503     111,045   --   --          place-1-scan-order.rst
+   place-3  placement  -3.162    --             -297.6    -0.395     6         --   648,100     place-1-scan-order.rst
+   cts-1    CTS        -0.368    --             -0.527    -0.080     468       --   754,889     cts-1.rst
+   route-1  route      --        --             --        --         0         0    --          route-2.rst
+   route-2  final      -2.641    -2.641         -80.343   -0.103     0         0    868,581     route-2.rst
+   route-2  sign-off   -3.529    -2.641         -175.2    -0.045     0         0    868,581     route-2.rst
+   eco-1    sign-off   -0.746    -0.547         -7.614    met        --        0    --          eco-1.rst
+   place-5  placement  -0.650    +0.489         -20.3     --         --        --   --          place-5.rst
+   route-4  CTS        0.159     +0.289         0.0       0.078      --        --   --          route-4.rst
+   route-4  sign-off   met       +0.222         0.0       -0.016     0         0    872,899     route-4.rst
+   route-4  last fix   +0.059    +0.187         0.0       +0.079     0         0    874,497     route-4.rst
+   cts-2    CTS        +0.15     +0.149         0.0       +0.07      --        --   836,547     route-4.rst
+   route-5  CTS        +0.29     +0.295         0.0       +0.07      --        --   836,604     route-5.rst
+   route-5  final      -2.469    -2.469         -21.565   -0.079     0         0    --          route-5.rst
+   route-5  last fix   +0.190    +0.009         0.0       +0.088     0         0    876,727     route-5.rst
+   route-5  last fix   +0.149    -0.025         0.0       +0.088     0         0    876,773     route-5.rst
+   route-6  sign-off   +0.224    +0.054         0.0       +0.088     0         0    876,849     route-6.rst
+   =======  =========  ========  =============  ========  =========  ========  ===  ==========  ======================
