@@ -99,8 +99,9 @@ Table 2 gives what each check measures and its pass criterion.
                           reset
    ``check-power``        standard-cell power at idle,     idle at most 15% and partial load at
                           partial and full load            most 40% of full load
-   ``check-isolation``    toggles of the search datapath   none in either window
-                          outside a search
+   ``check-isolation``    toggles of the search datapath   none in either window, and no branch
+                          outside a search, and of the     clock toggles at idle
+                          branch clocks at idle
    ``checks``             all of the above
    =====================  ===============================  =========================================
 
@@ -190,6 +191,21 @@ in two windows of the netlist simulation above.
 The check passes when no such net toggles in either window and 99% of them are found in the
 dump. Both windows must be at least 256 cycles long.
 
+The idle window also holds the branch clocks to the Fecamp-TBS Design Plan, section 2.3, which
+stops every gated clock until the first event, command word or command reset. The branch clock
+gates are found by cell type and instance name. They are the gates of the six lane FIFOs
+(``lane_fifo[i].u_fifo.u_branch_gate.u_cell``), of the two histogram banks
+(``u_hist.bank_path[i].u_bank_gate.u_cell``) and the ``u_branch_gate.u_cell`` of the merge,
+window, event buffer, search, band, replay, downlink, command decoder, configuration and frame
+control, 18 in all. Each must be a clock gate whose clock comes from a port through buffers and
+inverters alone. A missing gate, or a gate of that name that is not in the list, fails the check.
+The toggles of every gate's output net in the idle window are printed, and the check fails when
+one of them is not 0 or is missing from the dump. The outputs of the leaf gates are counted and
+printed as well, but do not decide the result.
+
+The netlist is simulated by the binary in ``sim/`` of the checks folder, which ``CHECKS_DIR``
+moves. A spoiled netlist gets a binary of its own in its work folder.
+
 4. Failure on a bad input
 =========================
 
@@ -198,23 +214,26 @@ this. A target succeeds only when its check fails with the expected line.
 
 .. table:: Table 3. Failure targets
 
-   =======================  =================================================  ======================
-   Target                   Spoiled input                                      Expected failure
-   =======================  =================================================  ======================
-   ``check-cells-bad``      ``sg13g2_dfrbpq_1`` model with Q inverted          ``FAIL
-                                                                               sg13g2_dfrbpq_1``
-   ``check-compare-bad``    ``sg13g2_a21oi_1`` model with its output inverted  output differences
-   ``check-gating-bad``     every clock gate of the netlist turned into a      0.0% gated
-                            buffer
-   ``check-scan-bad``       chain record with two registers of chain 3         2 of 8 chains differ
-                            swapped and one of chain 5 left out
-   ``check-xcheck-bad``     reset pin of the ``dl_valid`` register tied high   unknown control
-                                                                               outputs
-   ``check-power-bad``      every clock gate of the simulated netlist turned   idle above 15%
-                            into a buffer
-   ``check-isolation-bad``  accumulate window moved onto the first search      search nets toggle
-   ``checks-bad``           all of the above
-   =======================  =================================================  ======================
+   ===========================  =================================================  ======================
+   Target                       Spoiled input                                      Expected failure
+   ===========================  =================================================  ======================
+   ``check-cells-bad``          ``sg13g2_dfrbpq_1`` model with Q inverted          ``FAIL
+                                                                                   sg13g2_dfrbpq_1``
+   ``check-compare-bad``        ``sg13g2_a21oi_1`` model with its output inverted  output differences
+   ``check-gating-bad``         every clock gate of the netlist turned into a      0.0% gated
+                                buffer
+   ``check-scan-bad``           chain record with two registers of chain 3         2 of 8 chains differ
+                                swapped and one of chain 5 left out
+   ``check-xcheck-bad``         reset pin of the ``dl_valid`` register tied high   unknown control
+                                                                                   outputs
+   ``check-power-bad``          every clock gate of the simulated netlist turned   idle above 15%
+                                into a buffer
+   ``check-isolation-bad``      accumulate window moved onto the first search      search nets toggle
+   ``check-branch-clocks-bad``  copy of the netlist with SCE of                    branch clock of lane 1
+                                ``lane_fifo[1].u_fifo.u_branch_gate.u_cell`` tied  toggles
+                                to 1'b1
+   ``checks-bad``               all of the above
+   ===========================  =================================================  ======================
 
 5. Routed layout
 ================

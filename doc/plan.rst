@@ -181,6 +181,16 @@ strobes). Table 4 lists the branches.
    command and configuration   decoder, configuration copies, FIFO read side   activity flag
    ==========================  ==============================================  ===================
 
+The ingest branch has one gate for each lane FIFO, and with ``scan_en`` low the branch clock of lane
+*i* runs in a cycle exactly when ``ev_valid[i]`` is high or that FIFO holds an event at the start of
+the cycle. Every other branch runs only while its unit has work, so no gated clock runs from the
+first cycle in which ``ev_ready`` is high after the post-reset clear until ``ev_valid`` or
+``cmd_valid`` is first high or ``cmd_rst_n`` is first low.
+
+In the RTL the seven branches are served by 18 branch gates, one for each lane FIFO and each
+histogram bank, and one each for the merge, window, event buffer, search, band, replay, downlink,
+command decoder, configuration copies and frame control.
+
 About 110 gates are planned. At idle only the root, the seven branch gates, the activity-flag
 registers, the synchronizers and the forwarding-history valid bits are clocked. The history valid
 bits stay on the ungated root clock, so they age every cycle and can never carry a forwarded count

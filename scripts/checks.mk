@@ -44,7 +44,7 @@ endef
 
 .PHONY: checks checks-bad check-netlist check-cells check-cells-bad check-compare check-compare-bad \
         check-gating check-gating-bad check-scan check-scan-bad check-xcheck check-xcheck-bad \
-        check-power check-power-bad check-isolation check-isolation-bad \
+        check-power check-power-bad check-isolation check-isolation-bad check-branch-clocks-bad \
         check-layout check-layout-bad check-clocktree check-clocktree-typ check-clocktree-fast \
         check-clocktree-bad \
         check-keepout check-keepout-bad check-topmetal2 check-topmetal2-bad \
@@ -53,7 +53,7 @@ endef
 checks: check-cells check-compare check-gating check-scan check-xcheck check-power check-isolation
 
 checks-bad: check-cells-bad check-compare-bad check-gating-bad check-scan-bad check-xcheck-bad \
-            check-power-bad check-isolation-bad
+            check-power-bad check-isolation-bad check-branch-clocks-bad
 
 # ---------------------------------------------------------------- development netlist
 check-netlist:
@@ -116,11 +116,19 @@ check-power-bad:
 	  $(if $(SPEF),--spef $(SPEF)) --spoil --work $(CHECKS_DIR)/power_bad,^POWER FAIL: idle is)
 
 check-isolation:
-	$(call run_check,isolation,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT))
+	$(call run_check,isolation,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT) \
+	  --work $(CHECKS_DIR)/isolation --sim-work $(CHECKS_DIR)/sim)
 
 check-isolation-bad:
 	$(call run_bad_check,isolation_bad,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT) --spoil \
-	  --work $(CHECKS_DIR)/isolation_bad,^ISOLATION FAIL: accumulate: [0-9]+ search nets toggle)
+	  --work $(CHECKS_DIR)/isolation_bad --sim-work $(CHECKS_DIR)/sim,^ISOLATION FAIL: accumulate: [0-9]+ search nets toggle)
+
+# The spoiled copy of the netlist has SCE of the lane 1 branch clock gate
+# tied high, so that clock runs in every cycle. It needs its own binary.
+check-branch-clocks-bad:
+	$(call run_bad_check,branch_clocks_bad,$(CHECKS_PYTHON) scripts/isolation.py $(DESIGN_INPUT) \
+	  --spoil-gate lane1 --work $(CHECKS_DIR)/branch_clocks_bad --sim-work $(CHECKS_DIR)/branch_clocks_bad/sim,\
+	  ^ISOLATION FAIL: idle: branch clock of lane 1 .*toggles [0-9]+ times)
 
 # ---------------------------------------------------------------- routed layout
 # The layout checks read the routed database, its SPEF and its GDS. Limits

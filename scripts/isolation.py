@@ -1,5 +1,5 @@
 # ============================================================================
-# isolation.py  Search datapath stillness outside a search
+# isolation.py  Search datapath and branch clocks still outside work
 # ============================================================================
 
 import argparse
@@ -18,6 +18,25 @@ LATENCY_MARGIN_CYCLES = 10
 MINIMUM_WINDOW_CYCLES = 256
 MINIMUM_FOUND = 0.99
 RESULTS = os.path.join(netlist_sim.ROOT, 'build', 'flow', 'results', 'ihp-sg13g2', 'tbs', 'base')
+
+# Clock gates fed by the root clock, by the key that --spoil-gate takes
+BRANCH_GATES = {f'lane{lane}': (f'lane {lane}', f'lane_fifo[{lane}].u_fifo.u_branch_gate.u_cell')
+                for lane in range(6)}
+BRANCH_GATES.update({
+    'merge':      ('the merge',            'u_merge.u_branch_gate.u_cell'),
+    'window':     ('the window',           'u_window.u_branch_gate.u_cell'),
+    'bank0':      ('histogram bank 0',     'u_hist.bank_path[0].u_bank_gate.u_cell'),
+    'bank1':      ('histogram bank 1',     'u_hist.bank_path[1].u_bank_gate.u_cell'),
+    'event_buf':  ('the event buffer',     'u_event_buf.u_branch_gate.u_cell'),
+    'search':     ('the search',           'u_search.u_branch_gate.u_cell'),
+    'band':       ('the band unit',        'u_band.u_branch_gate.u_cell'),
+    'replay':     ('the replay',           'u_replay.u_branch_gate.u_cell'),
+    'downlink':   ('the downlink',         'u_downlink.u_branch_gate.u_cell'),
+    'cmd_decode': ('the command decoder',  'u_cmd_decode.u_branch_gate.u_cell'),
+    'config':     ('the configuration',    'u_config.u_branch_gate.u_cell'),
+    'frame_ctrl': ('the frame control',    'u_frame_ctrl.u_branch_gate.u_cell'),
+})
+BRANCH_GATE_NAME = re.compile(r'\.u_(branch|bank)_gate\.u_cell$')
 
 
 class IsolationError(Exception):
@@ -101,6 +120,79 @@ def saif_name(bit, netlist):
     return bit
 
 
+# ---------------------------------------------------------------- branch clock gates
+def clock_root(bit, netlist, types):
+    """Port that drives a clock net through buffers and inverters alone."""
+    for _ in range(200):
+        driver = netlist.drivers.get(netlist.canonical(bit))
+        if driver is None:
+            return None
+        if driver[0] == 'port':
+            return driver[1]
+        instance = driver[1]
+        if types[instance.cell].role not in ('buffer', 'inverter'):
+            return None
+        (pin,) = types[instance.cell].inputs
+        bit = instance.pins[pin][0]
+    return None
+
+
+def branch_gates(netlist, types):
+    """Every branch clock gate by key, with its gated clock net and root."""
+    instances = {instance.name: instance for instance in netlist.instances}
+    expected = {name for _, name in BRANCH_GATES.values()}
+    extra = sorted(name for name, instance in instances.items()
+                   if BRANCH_GATE_NAME.search(name) and name not in expected)
+    if extra:
+        raise IsolationError(f'branch clock gates not in the expected list: {", ".join(extra[:6])}')
+    gates = {}
+    for key, (label, name) in BRANCH_GATES.items():
+        instance = instances.get(name)
+        if instance is None:
+            continue
+        if instance.cell not in netlist_reader.CLOCK_GATE_CELLS:
+            raise IsolationError(f'{name} is a {instance.cell}, not a clock gate')
+        root = clock_root(instance.pins['CLK'][0], netlist, types)
+        if root is None:
+            raise IsolationError(f'the clock of {name} does not come from a port through buffers alone')
+        gates[key] = (label, name, instance.pins['GCLK'][0], root)
+    if len(gates) != len(BRANCH_GATES):
+        missing = [name for key, (_, name) in BRANCH_GATES.items() if key not in gates]
+        raise IsolationError(f'{len(gates)} of {len(BRANCH_GATES)} branch clock gates found,'
+                             f' missing {", ".join(missing[:6])}')
+    return gates
+
+
+def leaf_clocks(netlist, gates):
+    branch = {name for _, name, _, _ in gates.values()}
+    return [instance.pins['GCLK'][0] for instance in netlist.instances
+            if instance.cell in netlist_reader.CLOCK_GATE_CELLS and instance.name not in branch]
+
+
+def activity(counts, bit, netlist):
+    for name in (bit, netlist.canonical(bit)):
+        value = counts.get(saif_name(name, netlist))
+        if value is not None:
+            return value
+    return None
+
+
+def spoil_gate(path, instance, output):
+    """A copy of the netlist with the test pin of one clock gate tied high."""
+    with open(path) as handle:
+        text = handle.read()
+    pattern = re.compile(r'(\\%s\s+\()(.*?)(\);)' % re.escape(instance), re.S)
+    match = pattern.search(text)
+    if match is None:
+        raise IsolationError(f'{path} holds no instance {instance}')
+    pins, count = re.subn(r'\.SCE\(\s*[^)]*?\s*\)', ".SCE(1'b1)", match.group(2))
+    if count != 1:
+        raise IsolationError(f'{instance} has {count} SCE pins')
+    with open(output, 'w') as handle:
+        handle.write(text[:match.start(2)] + pins + text[match.end(2):])
+    return output
+
+
 # ---------------------------------------------------------------- windows
 def windows(binary, work, spoil):
     figures, verdict, _ = netlist_sim.run(binary, ['+test=idle'], os.path.join(work, 'idle.log'))
@@ -120,15 +212,23 @@ def windows(binary, work, spoil):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Toggles of the search datapath outside a search.')
+    parser = argparse.ArgumentParser(description='Toggles of the search datapath outside a search'
+                                                 ' and of the branch clocks at idle.')
     parser.add_argument('--netlist', default=None)
     parser.add_argument('--odb', default=os.path.join(RESULTS, '3_place.odb'),
                         help='database whose netlist is simulated when no netlist is given')
     parser.add_argument('--work', default=os.path.join(netlist_sim.ROOT, 'build', 'checks', 'isolation'))
+    parser.add_argument('--sim-work', default=None,
+                        help='folder of the simulation binary, build/checks/sim unless a gate is spoiled')
     parser.add_argument('--list', type=int, default=20, help='toggling nets to list per window')
     parser.add_argument('--spoil', action='store_true',
                         help='judge the first search in place of the accumulate phase, to see the check fail')
+    parser.add_argument('--spoil-gate', choices=sorted(BRANCH_GATES),
+                        help='simulate a copy of the netlist with SCE of this branch clock gate tied to 1')
     arguments = parser.parse_args()
+    if not arguments.sim_work:
+        arguments.sim_work = (os.path.join(arguments.work, 'sim') if arguments.spoil_gate else
+                              os.path.join(netlist_sim.ROOT, 'build', 'checks', 'sim'))
 
     try:
         os.makedirs(arguments.work, exist_ok=True)
@@ -137,10 +237,16 @@ def main():
             arguments.netlist = netlist_reader.from_database(os.path.abspath(arguments.odb),
                                                              os.path.join(arguments.work, 'database.v'))
         netlist_sim.require([arguments.netlist])
+        if arguments.spoil_gate:
+            instance = BRANCH_GATES[arguments.spoil_gate][1]
+            arguments.netlist = spoil_gate(arguments.netlist, instance,
+                                           os.path.join(arguments.work, 'spoiled.v'))
+            print(f'spoiled: SCE of {instance} tied to 1\'b1 in {arguments.netlist}')
         parsed, types = netlist_reader.load(arguments.netlist)
         registers, nets = search_nets(parsed, types)
-        binary = netlist_sim.build(os.path.abspath(arguments.netlist),
-                                   os.path.join(netlist_sim.ROOT, 'build', 'checks', 'sim'))
+        gates = branch_gates(parsed, types)
+        leaves = leaf_clocks(parsed, gates)
+        binary = netlist_sim.build(os.path.abspath(arguments.netlist), os.path.abspath(arguments.sim_work))
         spans = windows(binary, arguments.work, arguments.spoil)
         counts = {}
         for name, (start, end, _) in spans.items():
@@ -188,6 +294,22 @@ def main():
             failures.append(f'{name}: {len(moving)} search nets toggle {total} times')
         if verdict != 'PASS':
             failures.append(f'{name}: the bench run did not pass on this netlist ({verdict or "no verdict"})')
+
+    # branch clocks at idle
+    print()
+    print(f'branch clock gates in the idle window: {len(gates)} of {len(BRANCH_GATES)} found')
+    print(f'{"gate":<42}{"gated clock":<58}{"root":>6}{"toggles":>10}')
+    for key, (label, name, clock, root) in gates.items():
+        value = activity(counts['idle'], clock, parsed)
+        print(f'{name:<42}{clock:<58}{root:>6}{"none" if value is None else value:>10}')
+        if value is None:
+            failures.append(f'idle: branch clock of {label} ({clock}) has no activity in the dump')
+        elif value:
+            failures.append(f'idle: branch clock of {label} ({name}) toggles {value} times')
+    leaf_counts = [activity(counts['idle'], clock, parsed) for clock in leaves]
+    print(f'{len(leaves)} leaf clock gates, not judged: {sum(1 for value in leaf_counts if value)} toggle'
+          f' in the idle window, {sum(1 for value in leaf_counts if value is None)} not in the dump')
+
     for name, moving in details.items():
         if not moving:
             continue
