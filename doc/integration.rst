@@ -109,7 +109,7 @@ Table 3 gives what each layer holds and what the abstract shows.
 
 TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
 block draws nothing on TopMetal2, in the database or in the GDS, and ``check-topmetal2`` found no
-shape there in route 6 (make signoff on a clean clone of ``d101500``). Over the block the chip must
+shape there in the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst). Over the block the chip must
 keep to the rules below.
 
 * The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run
@@ -192,14 +192,14 @@ The resets and the scan chains are given in section 6.
 -------------------------
 
 The chip's clock tree must allow for the insertion delay of Table 6, measured by the clock tree
-check on route 6 (make signoff on a clean clone of ``d101500``) and written to
+check on the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst) and written to
 ``tbs_clocks.csv``. The delay counts from the clock edge at the port, driven by ``sg13g2_buf_4``
 as in the constraints, to the clock pin of every register. It is the mean of the early and late
 arrival, so the 5% on-chip variation cancels. The slow and fast corners read the extraction
 scaled by 1.12 and 0.88, as sign-off and the timing models do, and the typical corner the nominal
 one.
 
-.. table:: Table 6. Clock insertion delay, route 6, functional mode (ns)
+.. table:: Table 6. Clock insertion delay, release run, functional mode (ns)
 
    ===========  ======  =========  ========  ========  ========
    Clock        Corner  Registers  Earliest  Mean      Latest
@@ -251,10 +251,10 @@ report of two unconstrained inputs names exactly these.
 
 The budgets hold only while every port register is clocked close to the mean arrival that they
 count from. Table 8 gives the mean and the largest departure from it in the functional mode, from
-the sign-off report of route 6 (make signoff on a clean clone of ``d101500``), against the limits
+the sign-off report of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst), against the limits
 that sign-off applies. The shift mode has the same tree and a limit of 1.2 ns.
 
-.. table:: Table 8. Port-register skew, route 6, functional mode (ns)
+.. table:: Table 8. Port-register skew, release run, functional mode (ns)
 
    ===========  ======  ==============  =====  =====  =====  ==============================================
    Clock        Corner  Port registers  Mean   Skew   Limit  Register farthest from the mean
@@ -327,14 +327,13 @@ those pins (STA-1648, STA-1650) and skips them.
 5.1 Power by load
 -----------------
 
-The power was measured on the routed netlist of route 6 (make signoff on a clean clone of
-``d101500``) with its extracted parasitics, by ``report_power`` on the activity of the
+The power was measured on the routed netlist of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst) with its extracted parasitics, by ``report_power`` on the activity of the
 testbench's three power runs, each over the window in which its load holds. Table 10 gives it by
 ``report_power`` group. The clock, sequential, combinational and macro columns are internal and
 switching power, and the leakage of every group is gathered in its own column, so each total is
 the sum of its row.
 
-.. table:: Table 10. Power by load, route 6, typical corner (mW)
+.. table:: Table 10. Power by load, release run, typical corner (mW)
 
    =========  =======  ==========  =============  =========  =======  =========
    Load       Clock    Sequential  Combinational  Macro (e)  Leakage  Total (e)
@@ -373,13 +372,12 @@ running, no events and no search, and the partial run two beams at one event eve
 ----------------------------------
 
 The block has one supply pair, so ``VDD`` and ``VSS`` carry the same current. Table 12 gives the
-current and the static drop of each rail from the sign-off report of route 6 (make signoff on a
-clean clone of ``d101500``). Sign-off computes the drop from its own power of the whole
+current and the static drop of each rail from the sign-off report of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst). Sign-off computes the drop from its own power of the whole
 ``test=workload`` run (130,987.8 ns, 29.16 mW at the typical corner), with an ideal supply along
 every TopMetal1 pin strap. The chip's share is what the 2% limit leaves to the chip's grid down to
 the straps.
 
-.. table:: Table 12. Supply current and static drop, route 6
+.. table:: Table 12. Supply current and static drop, release run
 
    ======  ============  ==========  ==========  ============  ============  ================
    Rail    Current (mA)  Worst drop  Worst drop  Average drop  Chip's share  Worst point (um)
@@ -427,11 +425,11 @@ the configuration and loses only the words in the command FIFO and a partial pac
 6.2 Scan chains
 ---------------
 
-Table 14 gives the eight scan chains of route 6 (make signoff on a clean clone of ``d101500``),
+Table 14 gives the eight scan chains of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst),
 whose lengths the scan shift check measured on the routed netlist. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
 
-.. table:: Table 14. Scan chains, route 6
+.. table:: Table 14. Scan chains, release run
 
    ======  ===========  ========  ===============  ================
    Chain   Clock        Length    Scan input       Scan output
@@ -496,11 +494,9 @@ Each file is comma-separated. ``tbs_power.csv`` holds two tables separated by a 
 row per load and one row per rail, and ``tbs_clocks.csv`` one row per clock and corner. The
 clock figures follow the extraction that the clock tree check read at each corner, which the
 ``parasitics`` column names. The own checks of ``make signoff`` read the nominal extraction at
-every corner unless ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` name the scaled files. Route 6's
-power table, its typical clock tree and its clock trees with the scaled extraction
-(``6_1_eco_after_slow.spef`` and ``6_1_eco_after_fast.spef``) were measured after the run on its
-database, with the own checks of this checkout. The power check gave the same figures and verdict
-as in the run.
+every corner unless ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` name the scaled files, which
+``make signoff`` does. The release run wrote both files from its own reports, and its database
+is the same file as route 6's (runs/repeat-1.rst).
 
 8. Checks
 =========

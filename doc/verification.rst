@@ -256,7 +256,10 @@ Survivor                                                Reason it is not seen
                                                         which clears it and the word buffer
 Test pin of the branch clock gate of lane 1 stuck at 1  The branch clock then runs every cycle,
                                                         which changes only the head register while
-                                                        ``head_valid`` is clear, so only power
+                                                        ``head_valid`` is clear, so only power.
+                                                        The own isolation check catches it on the
+                                                        netlist (idle toggles of every branch
+                                                        clock), outside the sign-off draw
 ``cursor_record`` bit 11 stuck at 0 (control)           Only the value after the last of 2,048
                                                         records has bit 11 set, and it is unused
 ======================================================  ==========================================
@@ -265,6 +268,10 @@ Test pin of the branch clock gate of lane 1 stuck at 1  The branch clock then ru
 =========
 
 The following are not checked.
+
+* The per-cycle rule for a lane's branch clock (Fecamp-TBS Design Plan, section 2.3) outside the
+  idle window. The bench may not reach inside the design, and the own isolation check judges the
+  branch clocks in the idle window alone.
 
 * The order of a command against events within 32 cycles and the exact point of a replay cut,
   which the specification leaves free.

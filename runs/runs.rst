@@ -14,7 +14,10 @@ shown as met has no miss at that stage. Cts-2 is the floorplan with 40 um macro 
 the flow's own mode after the tree. Route-5 is the first run on the outline at RTL freeze, its
 CTS row in the flow's own mode, its final row the extracted layout before that stage's repair,
 and its two last-fix rows judged by sign-off before and after the port-skew repair.
-Route-6 is ``make signoff`` from a clean clone, which gave ``SIGNOFF PASS``.
+Route-6 is ``make signoff`` from a clean clone, which gave ``SIGNOFF PASS``. Rel-1.0 is the
+release run, ``make signoff`` with ``--release`` from a clean clone of ``a926ebc``, whose database
+is the same file as route 6's, so its func figure is route 6's. Repeat A and B of
+runs/repeat-1.rst gave that database too and have no rows of their own.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -51,4 +54,5 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    route-5  last fix   +0.190    +0.009         0.0       +0.088     0         0    876,727     route-5.rst
    route-5  last fix   +0.149    -0.025         0.0       +0.088     0         0    876,773     route-5.rst
    route-6  sign-off   +0.224    +0.054         0.0       +0.088     0         0    876,849     route-6.rst
+   rel-1.0  sign-off   +0.224    +0.054         0.0       +0.088     0         0    876,849     release-1.0.rst
    =======  =========  ========  =============  ========  =========  ========  ===  ==========  ======================

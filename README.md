@@ -10,67 +10,79 @@ downlink packets. Configuration arrives as typed packets on a 32-bit command str
 domain. The block is one flat level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the
 slow corner. Because it is one level, sign-off's timing is already flat.
 
-![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/route-6.png)
+![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/release-1.0.png)
 
-*Route 6, the signed-off layout, registers coloured by unit (runs/route-6.rst).*
+*The released layout, registers coloured by unit (runs/release-1.0.rst).*
+
+## Release 1.0
+
+Release 1.0 is commit `a926ebc`. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a fresh clone
+of that commit, beside the working checkout so that the locked limits were compared, rebuilt the
+block from an empty `build/` through synthesis, placement, the clock tree, routing, the repair
+stages and the GDS, and the sign-off command gave
+
+    SIGNOFF PASS tbs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every own check passing on the same database, and `make handoff` then wrote and checked the
+views in the same clone (runs/release-1.0.rst). The release database is byte-for-byte the one of
+route 6 and of two further builds of the same flow (runs/repeat-1.rst), so the release can be
+rebuilt exactly from the commit.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in `runs/`). The block is
-**signed off**: `make signoff` on a clean clone of commit `d101500` (route 6) rebuilt the layout
-from synthesis to GDS, the sign-off command gave `SIGNOFF PASS` in both modes at every corner, and
-every own check passed on the same database.
+Every figure below comes from the release run unless the last column names another run.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.224 ns, both modes, every corner met | route 6 sign-off |
-| Hold, every corner | slack >= 0 | +0.088 ns (fast corner) | route 6 sign-off |
-| Sustained throughput | >= 1.0 event/cycle | 1.0000 | bench `test=workload` |
-| Band latency after the close | <= 450 cycles | 416 worst over all runs | bench, all runs |
-| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | route 6 sign-off (size) |
-| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | route 6 sign-off |
-| Utilization without the keep-out | about 52% | 52.09% (876,849 um2 of cells) | `make check-layout` on route 6 |
-| Outline | near 1.6:1 | core 2,540.16 x 1,587.60 um (1.600) | route 6 |
-| Idle standard-cell power | <= 15% of full load | 11.1% (routed, SPEF) | `make check-power` on route 6 |
-| Partial-load power | <= 40% of full load | 26.9% (routed, SPEF) | `make check-power` on route 6 |
-| Flops behind a clock gate | >= 90% | 99.4% (7,375 flops) | `make check-gating` on route 6 |
-| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `make check-isolation` on route 6 |
-| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `make check-layout` on route 6 |
-| TopMetal2 | nothing drawn | nothing in the database or GDS | `make check-layout` on route 6 |
-| Static IR drop | <= 2% per rail | 0.09% | route 6 sign-off (ir) |
-| Slew, capacitance, fanout | Liberty's limits | none over | route 6 sign-off (electrical) |
-| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 130 ps, 0.346 ns | route 6 sign-off (clocks) |
-| Antennas | ratio <= 200 | none over | route 6 sign-off (antenna) |
-| DRC, LVS | clean | both clean (the kit's main rules) | route 6 sign-off |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | `make test` |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `make test`, `runs/mutants-2.rst` |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.224 ns, both modes, every corner met | sign-off (slack) |
+| Hold, every corner | slack >= 0 | +0.088 ns (fast corner) | sign-off (slack) |
+| Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
+| Band latency after the close | <= 450 cycles | 416 worst over all runs | sign-off (bench, goals) |
+| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | sign-off (size) |
+| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
+| Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
+| Utilization without the keep-out | about 52% | 52.09% (876,849 um2 of cells) | `check-layout` |
+| Idle standard-cell power | <= 15% of full load | 11.1% (routed, SPEF) | `check-power` |
+| Partial-load power | <= 40% of full load | 26.9% (routed, SPEF) | `check-power` |
+| Flops behind a clock gate | >= 90% | 99.4% (7,375 flops) | `check-gating` |
+| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `check-isolation` |
+| Branch clocks at idle | stopped | 0 toggles on all 18 branch gates | `check-isolation` at `2b6900c` on the release database |
+| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `check-layout` |
+| TopMetal2 | nothing drawn | nothing in the database or GDS | `check-layout` |
+| Static IR drop | <= 2% per rail | 0.09% | sign-off (ir) |
+| Slew, capacitance, fanout | Liberty's limits | none over | sign-off (electrical) |
+| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 130 ps, 0.346 ns | sign-off (clocks) |
+| Antennas | ratio <= 200 | none over | sign-off (antenna) |
+| DRC, LVS | clean | both clean (the kit's main rules) | sign-off (drc, lvs) |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off (mutants) |
 
-Route 6 is `make signoff THREADS=12` on a fresh clone of commit `d101500` with an empty
-`build/` (runs/route-6.rst). The sign-off command there gave lock as not applicable, because the
-clone had no locked limits beside it; `signoff run --only lock` passed on the same commit in the
-working checkout. Power, gating, isolation, scan shift, the four-state check and the layout
-checks ran on the same database. The block is one flat level, so sign-off's timing is already
-flat. Route 5 (runs/route-5.rst) is the run that found the last two misses, port skew and one
-antenna net.
+Power, gating, isolation, scan shift, the four-state check and the layout checks ran on the
+release database. The block is one flat level, so sign-off's timing is already flat. The
+power figures handed to the chip are in doc/integration.rst, section 5.
 
 ## Status
 
 Closed: the specification, the design plan and the review table (`doc/`), the RTL (frozen at
 `163c2ad`, doc/plan.rst section 8), the reference model and the twelve-run testbench, coverage and
-mutants, the constraints of both modes, the floorplan on the outline derived at freeze, and a
-routed layout with its GDS that passes sign-off (route 6). The project's own checks pass on it:
-scan shift through all eight chains, the four-state reset check, the power ratios, the gating
-fraction, operand isolation, skew and insertion delay, the keep-out, utilization and TopMetal2.
-`make handoff` writes the views for chip integration (doc/integration.rst), and its check passed
-on route 6's views. `signoff/pending` is empty.
+mutants, the constraints of both modes, the floorplan on the outline at freeze, and the routed
+layout with its GDS, signed off at the release bars. `make handoff` writes the views, the power
+and clock figures for chip integration (doc/integration.rst), and its check passed on the release
+views. `signoff/pending` is empty.
 
 Not checked or not met:
 
-- the kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out
-  (`signoff/tbs.toml`),
-- the plan's own idle budget of 10% is missed (11.1%), while the specification's 15% is met,
-- the flow is not exactly repeatable between build folders at a fixed thread count: route 5 and
-  route 6 ran the same inputs to the final stage and differ by a few tens of picoseconds.
+- The kit's extra DRC rules are not run, as a release of over 10,000 cells leaves them out
+  (`signoff/tbs.toml`).
+- The plan's own idle budget of 10% is missed (11.1%), while the specification's 15% is met.
+- One survivor of the mutant draw, the test pin of lane 1's branch clock gate held at 1, changes
+  only power. The sign-off bench may not reach inside the design, so the rule that it breaks is
+  held by the own isolation check on the netlist, outside the draw, and only for the idle window
+  (runs/mutants-3.rst). That check joined the project after the release commit and ran on the
+  release database.
+- The global-route database (`5_1_grt.odb`) differs in a few hundred bytes between builds,
+  without any effect on the routed database, and the GDS and SPEF headers carry the date of the
+  run (runs/repeat-1.rst). Builds at another thread count than the pinned eight were not compared.
 
 ## Tools
 
@@ -89,9 +101,13 @@ signed off), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its b
 | `make signoff` | all of the above as far as inputs changed, then `signoff run` with every check and every own check on `base-eco` |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode, into `build/handoff` |
 | `make checks`, `make check-layout` | the project's own checks one by one |
+| `make checks-bad`, `make check-layout-bad`, `make handoff-bad` | each own check on a spoiled input, which must fail it |
+| `make report-func ODB=...` | worst slack of a stored database in the functional mode and the flow's own mode |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` is a local folder and is never
-committed. A flow stage runs again only when the content of its inputs changes.
+committed. A flow stage runs again only when the content of its inputs changes. Every stage runs
+through a link of fixed length in `/tmp` to the checkout, so that the database does not depend on
+where the checkout lies, and the flow's thread count is pinned at eight (`FLOW_CORES`).
 
 ## Layout
 
