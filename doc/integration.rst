@@ -6,7 +6,9 @@ Fecamp-TBS is handed to the chip as one hardened block, ``tbs``, in IHP SG13G2. 
 with eight SRAM macros, two asynchronous clocks (``clk`` at 115 MHz and ``cmd_clk`` at 50 MHz)
 and two modes, functional and scan shift. Its ports are specified in
 the Fecamp-TBS Interface Specification and its floorplan and clocking in the Fecamp-TBS Design Plan.
-These notes give what the chip needs to place, connect and time the block.
+These notes give what the chip needs to place, connect and time the block. Every measured figure
+in them comes from the release run of release 1.0, ``make signoff`` with ``--release`` on a clean
+clone of commit ``a926ebc``, followed by ``make handoff`` in the same clone (runs/release-1.0.rst).
 
 1. Views
 ========
@@ -109,8 +111,8 @@ Table 3 gives what each layer holds and what the abstract shows.
 
 TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
 block draws nothing on TopMetal2, in the database or in the GDS, and ``check-topmetal2`` found no
-shape there in the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst). Over the block the chip must
-keep to the rules below.
+shape there in the release run (runs/release-1.0.rst). Over the block the chip must keep to the
+rules below.
 
 * The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run
   side by side for over 50 um) applies to every chip wire over the block, its supply straps and
@@ -192,12 +194,11 @@ The resets and the scan chains are given in section 6.
 -------------------------
 
 The chip's clock tree must allow for the insertion delay of Table 6, measured by the clock tree
-check on the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst) and written to
-``tbs_clocks.csv``. The delay counts from the clock edge at the port, driven by ``sg13g2_buf_4``
-as in the constraints, to the clock pin of every register. It is the mean of the early and late
-arrival, so the 5% on-chip variation cancels. The slow and fast corners read the extraction
-scaled by 1.12 and 0.88, as sign-off and the timing models do, and the typical corner the nominal
-one.
+check on the release run (runs/release-1.0.rst) and written to ``tbs_clocks.csv``. The delay counts
+from the clock edge at the port, driven by ``sg13g2_buf_4`` as in the constraints, to the clock pin
+of every register. It is the mean of the early and late arrival, so the 5% on-chip variation
+cancels. The slow and fast corners read the extraction scaled by 1.12 and 0.88, as sign-off and the
+timing models do, and the typical corner the nominal one.
 
 .. table:: Table 6. Clock insertion delay, release run, functional mode (ns)
 
@@ -249,10 +250,10 @@ report of two unconstrained inputs names exactly these.
 3.4 Port-register skew
 ----------------------
 
-The budgets hold only while every port register is clocked close to the mean arrival that they
-count from. Table 8 gives the mean and the largest departure from it in the functional mode, from
-the sign-off report of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst), against the limits
-that sign-off applies. The shift mode has the same tree and a limit of 1.2 ns.
+The budgets hold only while every port register is clocked close to the mean arrival that they count
+from. Table 8 gives the mean and the largest departure from it in the functional mode, from the
+sign-off report of the release run (runs/release-1.0.rst), against the limits that sign-off applies.
+The shift mode has the same tree and a limit of 1.2 ns.
 
 .. table:: Table 8. Port-register skew, release run, functional mode (ns)
 
@@ -327,11 +328,11 @@ those pins (STA-1648, STA-1650) and skips them.
 5.1 Power by load
 -----------------
 
-The power was measured on the routed netlist of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst) with its extracted parasitics, by ``report_power`` on the activity of the
-testbench's three power runs, each over the window in which its load holds. Table 10 gives it by
-``report_power`` group. The clock, sequential, combinational and macro columns are internal and
-switching power, and the leakage of every group is gathered in its own column, so each total is
-the sum of its row.
+The power was measured on the routed netlist of the release run (runs/release-1.0.rst) with its
+extracted parasitics, by ``report_power`` on the activity of the testbench's three power runs, each
+over the window in which its load holds. Table 10 gives it by ``report_power`` group. The clock,
+sequential, combinational and macro columns are internal and switching power, and the leakage of
+every group is gathered in its own column, so each total is the sum of its row.
 
 .. table:: Table 10. Power by load, release run, typical corner (mW)
 
@@ -372,10 +373,10 @@ running, no events and no search, and the partial run two beams at one event eve
 ----------------------------------
 
 The block has one supply pair, so ``VDD`` and ``VSS`` carry the same current. Table 12 gives the
-current and the static drop of each rail from the sign-off report of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst). Sign-off computes the drop from its own power of the whole
-``test=workload`` run (130,987.8 ns, 29.16 mW at the typical corner), with an ideal supply along
-every TopMetal1 pin strap. The chip's share is what the 2% limit leaves to the chip's grid down to
-the straps.
+current and the static drop of each rail from the sign-off report of the release run
+(runs/release-1.0.rst). Sign-off computes the drop from its own power of the whole ``test=workload``
+run (130,987.8 ns, 29.16 mW at the typical corner), with an ideal supply along every TopMetal1 pin
+strap. The chip's share is what the 2% limit leaves to the chip's grid down to the straps.
 
 .. table:: Table 12. Supply current and static drop, release run
 
@@ -425,9 +426,9 @@ the configuration and loses only the words in the command FIFO and a partial pac
 6.2 Scan chains
 ---------------
 
-Table 14 gives the eight scan chains of the release run (``make signoff`` with ``--release`` on a clean clone of ``a926ebc``, runs/release-1.0.rst),
-whose lengths the scan shift check measured on the routed netlist. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
+Table 14 gives the eight scan chains of the release run (runs/release-1.0.rst), whose lengths the
+scan shift check measured on the routed netlist. Chain *k* runs from ``scan_in[k]`` to
+``scan_out[k]``, and no chain crosses between the clocks.
 
 .. table:: Table 14. Scan chains, release run
 
