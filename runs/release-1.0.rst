@@ -1,6 +1,6 @@
-===============================================
+================================================
 Release 1.0: make signoff --release, clean clone
-===============================================
+================================================
 
 Release 1.0 is commit ``a926ebc``. It was cloned afresh beside the working checkout, so that the
 sign-off command compared the locked limits, given an empty ``build/`` folder, and built with::

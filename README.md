@@ -25,7 +25,8 @@ stages and the GDS, and the sign-off command gave
 
 with every own check passing on the same database, and `make handoff` then wrote and checked the
 views in the same clone (runs/release-1.0.rst). The release database is byte-for-byte the one of
-route 6 and of two further builds of the same flow (runs/repeat-1.rst), so the release can be
+route 6 and of three further builds of the same flow under checkout paths of 10 to 27
+characters (runs/repeat-1.rst), so the release can be
 rebuilt exactly from the commit.
 
 ## Targets and results
