@@ -204,8 +204,34 @@ requires. The index of the views, ``tbs_views.txt``, was::
 
 The GDS digest changes with every build, because KLayout writes the date into the file's header.
 
-6. Not run
+6. Extra DRC rules
+==================
+
+The release leaves the kit's extra DRC rules out. They were run afterwards on the release
+database by the sign-off command alone, ``signoff run --only drc -j 8``, from a scratch copy of
+the configuration with ``extra_rules = true`` and ``patience = 4`` that was not committed. Table 6
+gives what each deck had found, and when it finished counted from the start of the run. The
+session ended the run 137 minutes after it started.
+
+.. table:: Table 6. Extra DRC decks on the release database
+
+   =====================================================  ========  ==============
+   Rules                                                  Markers   Done at (min)
+   =====================================================  ========  ==============
+   main rules (back end, front end, wells)                0         14 to 23
+   LU.a                                                   0         12
+   LU.d                                                   0         9
+   LU.d1                                                  0         30
+   metal, fill and slot rules (M*.c/d, *Fil, V*, Slt.*)   0         18
+   front end, devices, pads and seal (181 rules)          0         88
+   LU.c, LU.c1                                            --        not finished
+   =====================================================  ========  ==============
+
+The command gave no verdict, because one deck had not finished, so this run signs nothing off. It
+only shows that the five finished decks drew no marker.
+
+7. Not run
 ==========
 
-The kit's extra DRC rules and DRC density, builds at another thread count than the pinned eight,
+The kit's LU.c and LU.c1 rules, DRC density, builds at another thread count than the pinned eight,
 and any check of the views inside a chip.

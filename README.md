@@ -73,8 +73,12 @@ views. `signoff/pending` is empty.
 
 Not checked or not met:
 
-- The kit's extra DRC rules are not run, as a release of over 10,000 cells leaves them out
-  (`signoff/tbs.toml`).
+- The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
+  them out (`signoff/tbs.toml`). A separate `signoff run --only drc` with them switched on, on the
+  release database, found no marker in five of its six extra decks (the latch-up rules LU.a, LU.d
+  and LU.d1, the front-end set and the metal, fill and slot set). The sixth, with LU.c and LU.c1,
+  had not finished after 137 minutes when the session ended it, so those two rules are unchecked
+  (runs/release-1.0.rst, section 6).
 - The plan's own idle budget of 10% is missed (11.1%), while the specification's 15% is met.
 - One survivor of the mutant draw, the test pin of lane 1's branch clock gate held at 1, changes
   only power. The sign-off bench may not reach inside the design, so the rule that it breaks is
