@@ -442,9 +442,9 @@ added later, on release 1.0 with a limit of 2.0 ns, above that database's own sp
    ``check-clocktree-skew-bad``  the first scan flop by name behind three            ``clk skew ... above
                                  ``sg13g2_dlygate4sd3_1`` cells (about 1.7 ns at     0.5 ns``
                                  the slow corner)
-   ``check-clocktree-latency-``  every load of the ``clk`` port behind three         ``clk register latency
-   ``bad``                       ``sg13g2_dlygate4sd3_1`` cells, checked against     ... above 4.3 ns``
-                                 a slow budget of 4.3 ns that the database meets
+   ``check-clocktree-latency-``  every load of the ``clk`` port behind three         ``clk register``
+   ``bad``                       ``sg13g2_dlygate4sd3_1`` cells, checked against     ``latency ... above``
+                                 a slow budget of 4.3 ns that the database meets     ``4.3 ns``
    ``check-keepout-bad``         one ``sg13g2_nand2_1`` moved to the middle of the   ``1 instances, 1
                                  keep-out and a new net with a 40 um Metal3          signal nets``
                                  segment across it
@@ -477,3 +477,17 @@ its own ``layout/final.odb``, ``effective.sdc`` and extraction, and ``scripts/wo
 flow platform's Liberty (revision 0.1.3), whose tables differ from the kit's (0.1.4) by 0.08 ns on
 route 8's worst gate path, so this report reads the same file. On route 8 its worst path equals
 sign-off's (+0.097 ns).
+
+5.8 GDS of two builds
+---------------------
+
+Two builds of the same database give GDS files whose bytes differ in the dates of the library and
+structure headers, so their digests cannot show that the layouts are equal. ``make gds-compare
+GDS_OTHER=file`` reads the last-fix GDS and the other file as GDSII records
+(``scripts/gds_compare.py``) and compares every record, with the dates of the ``BGNLIB`` and
+``BGNSTR`` records left out. It prints ``GDS EQUAL`` with the count of records, or ``GDS DIFFER``
+at the first record that differs, and it fails on a missing, empty or cut-short file and on one
+without a GDSII header or an end-of-library record. ``make gds-compare-bad`` moves the first
+coordinate of the last boundary of a copy by one database unit, and the comparison must fail on
+that record. It did on the release 1.2 GDS (record 8,221,409), and the release GDS compared equal
+to the working checkout's (8,221,414 records, runs/release-1.2.rst, section 5).

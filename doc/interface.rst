@@ -241,14 +241,14 @@ The search runs on the closed frame. For each beam, *m* is the beam total shifte
 saturated at 65,535, which is the mean count per bin in Q12.4. For each width *w* in 1, 2, 4, 8 and
 16 the threshold is computed with truncation at every step.
 
-==========================================  ==========  ===========
-Quantity                                    Width       Format
-==========================================  ==========  ===========
-``mw = m << log2(w)``                       20 bits     Q.4
-``r = isqrt(mw)``, floor of the square root 10 bits     Q.2
-``p = k[w] * r``                            18 bits     Q.6
-``T = mw + (p >> 2)``                       21 bits     Q.4
-==========================================  ==========  ===========
+============================================  ==========  ===========
+Quantity                                      Width       Format
+============================================  ==========  ===========
+``mw = m << log2(w)``                         20 bits     Q.4
+``r = isqrt(mw)``, floor of the square root   10 bits     Q.2
+``p = k[w] * r``                              18 bits     Q.6
+``T = mw + (p >> 2)``                         21 bits     Q.4
+============================================  ==========  ===========
 
 The window sum ``S(w, e)`` is the sum of the saturated counts of bins ``e-w+1`` to ``e`` of one
 beam. It is formed only when ``e-w+1`` is at least 0, so it never crosses a beam. The window is
@@ -325,17 +325,17 @@ the frame numbers.
 Both resets are asserted asynchronously and released through two-stage synchronizers. Each must stay
 low for at least four ``cmd_clk`` cycles (80 ns), which covers both synchronizers and the handshake.
 
-============  ==================================================================================
-Reset         Effect
-============  ==================================================================================
-``rst_n``     Clears every core register: lane FIFOs, merge, frames, counters, every
-              configuration copy, ``apply_count``, the downlink and the status queue. Resets both
-              sides of the command FIFO through synchronized copies. After release both histogram
-              banks are cleared in 384 cycles, and ``ev_ready`` rises only after that.
-``cmd_rst_n`` Resets both sides of the command FIFO and the decoder's partial packet. Words in the
-              FIFO are lost. The configuration, ``apply_count``, ``cmd_errors``, a pending close and
-              all other core state are kept.
-============  ==================================================================================
+=============  ==================================================================================
+Reset          Effect
+=============  ==================================================================================
+``rst_n``      Clears every core register: lane FIFOs, merge, frames, counters, every
+               configuration copy, ``apply_count``, the downlink and the status queue. Resets both
+               sides of the command FIFO through synchronized copies. After release both histogram
+               banks are cleared in 384 cycles, and ``ev_ready`` rises only after that.
+``cmd_rst_n``  Resets both sides of the command FIFO and the decoder's partial packet. Words in the
+               FIFO are lost. The configuration, ``apply_count``, ``cmd_errors``, a pending close and
+               all other core state are kept.
+=============  ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. ``ev_ready`` and ``dl_valid`` are
 low while the core is in reset. ``cmd_ready`` is low while either reset or its synchronized copy in

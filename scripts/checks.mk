@@ -347,3 +347,22 @@ clock-latency:
 	$(CHECKS_PYTHON) scripts/clock_latency.py $(LATENCY_DIR)/stages_slow.tsv \
 	  --tree-stage-names $(LATENCY_DIR)/tree_stage_names.txt --name "$(LATENCY_NAME)" > $(LATENCY_DIR)/latency.rst
 	@tail -1 $(LATENCY_DIR)/latency.log
+
+# ---------------------------------------------------------------- GDS of two builds
+# Compares the GDS of two builds record by record, with the dates of the
+# library and structure headers left out, which is all that differs between
+# two builds of the same database. GDS_OTHER names the second file. The bad
+# target compares the GDS with a copy in which one coordinate is moved.
+GDS_OTHER ?=
+GDS_BAD    = $(CHECKS_DIR)/gds_bad/spoiled.gds
+
+.PHONY: gds-compare gds-compare-bad
+gds-compare:
+	@test -n "$(GDS_OTHER)" || { echo "gds-compare: GDS_OTHER is not set"; exit 1; }
+	$(call run_check,gds_compare,$(CHECKS_PYTHON) scripts/gds_compare.py $(FINAL_GDS) $(GDS_OTHER))
+
+gds-compare-bad:
+	@mkdir -p $(dir $(GDS_BAD))
+	@$(CHECKS_PYTHON) scripts/gds_compare.py --spoil $(FINAL_GDS) $(GDS_BAD)
+	$(call run_bad_check,gds_compare_bad,$(CHECKS_PYTHON) scripts/gds_compare.py $(FINAL_GDS) $(GDS_BAD),^GDS DIFFER: record [0-9]+ )
+	@rm -f $(GDS_BAD)
