@@ -147,8 +147,8 @@ database. Table 3 lists its findings, the fixes of release 1.1 and the runs that
 
 A review of release 1.1 read its clock latency, its clock-gate enables and its hold repair against
 the released database (runs/latency-1.rst). Table 4 lists its findings, the fixes of release 1.2
-and the runs that cover them. The results are those of route 10, the working run that meets the
-release 1.2 targets. The release run itself has not been made.
+and the runs that cover them. The results are those of the release 1.2 run (runs/release-1.2.rst),
+whose database is the same file as route 10's (runs/route-10.rst).
 
 .. table:: Table 4. Release 1.1 review
 
@@ -156,31 +156,33 @@ release 1.2 targets. The release run itself has not been made.
    ID  Failing case                                  Severity  Fix                                           Covered by                Result
    ==  ============================================  ========  ============================================  ========================  ===============
    U1  Every ``clk`` register arrived at 3.77 to     serious   The tree builder adds no delay buffers        runs/route-9.rst,         3.131 ns latest,
-       4.12 ns at the slow corner. The tree                    (``-no_insertion_delay``), the balancing      runs/route-10.rst,        2.833 earliest
-       builder's 74 delay buffers lifted the                   carries long gaps on delay cells, and clock   ``check-layout``          (route 10)
+       4.12 ns at the slow corner. The tree                    (``-no_insertion_delay``), the balancing      runs/release-1.2.rst,     2.833 earliest
+       builder's 74 delay buffers lifted the                   carries long gaps on delay cells, and clock   ``check-layout``          (release 1.2)
        branch gates and the ungated registers,                 nets are routed on Metal4 and Metal5. A
        and balancing stages placed on placement                latency budget of 3.3 ns (plan, section 2.4)
        estimates lifted the rest.                              is held by ``check-layout``.
    U2  Three of the five worst setup paths ended at  serious   The gates' clock is no longer early against   ``make gate-paths``,      +0.655 ns
-       a branch gate's enable (+0.097 ns), whose               the launching registers (1.10 against 3.13    runs/route-10.rst,        (route 10)
-       clock came 3.30 ns before the launching                 ns), and the last fix repairs the enables     Table 7
+       a branch gate's enable (+0.097 ns), whose               the launching registers (1.10 against 3.13    runs/release-1.2.rst,     (release 1.2)
+       clock came 3.30 ns before the launching                 ns), and the last fix repairs the enables     Table 6
        register's.                                             0.20 ns beyond its setup margin.
    U3  The idle Clock group (1.77 mW) was mostly     serious   The 32 registers' delay is carried by delay   scripts/clock_power.py,   0.914 mW idle,
-       the always-running tree (1.67 mW), most of              cells on their own nets, and the gates sit    runs/route-10.rst         0.820 mW tree
-       it shared ``sg13g2_buf_8`` delay chains.                on the trunk's natural arrivals.                                        (route 10)
+       the always-running tree (1.67 mW), most of              cells on their own nets, and the gates sit    runs/release-1.2.rst      0.820 mW tree
+       it shared ``sg13g2_buf_8`` delay chains.                on the trunk's natural arrivals.                                        (release 1.2)
    U4  An ``sg13g2_nand4_1`` drove 44 fF in 0.82 ns  medium    The enables are repaired to 0.5 ns of         runs/latency-1.rst,       replay gate
        on the worst gate path. Its net was under               margin and their launch clock is 1 ns         section 6;                +0.655 ns with
-       the long-net threshold and the path met                 earlier. The weak driver itself stays.        runs/route-10.rst         a nand4_1 at
+       the long-net threshold and the path met                 earlier. The weak driver itself stays.        runs/release-1.2.rst      a nand4_1 at
        each step's margin.                                                                                                             56 fF, 1.00 ns
    U5  Hold was repaired to 0.08 ns and sign-off     medium    Margins derived from the measured gap         runs/route-9.rst,         +0.100 ns
-       read +0.042 ns. The flow and sign-off read              (plan, section 3.6): hold 0.17 ns, setup      runs/route-10.rst         (route 10)
+       read +0.042 ns. The flow and sign-off read              (plan, section 3.6): hold 0.17 ns, setup      runs/release-1.2.rst      (release 1.2)
        different revisions of the cell Liberty.                0.30 ns. Hold cells that keep the margin
                                                                without their delay come out first.
    U6  The clock routing rule was stripped from      minor     The rule comes off for the incremental        flow/clock_rules.tcl,     950 of 4,030
-       every clock net before the routes that                  routes and goes back on every net whose       runs/route-10.rst         clock nets
-       count.                                                  pins are unchanged.                                                     (route 10)
-   U7  The kit's extra DRC rules were unchecked on   minor     The decks ran deck by deck on release 1.1's   runs/release-1.1.rst,     see the record
-       release 1.1.                                            own GDS.                                      section 6
+       every clock net before the routes that                  routes and goes back on every net whose       runs/release-1.2.rst      clock nets
+       count.                                                  pins are unchanged.                                                     (release 1.2)
+   U7  The kit's extra DRC rules were unchecked on   minor     The decks ran deck by deck on release 1.1's   runs/release-1.1.rst,     0 markers on
+       release 1.1.                                            own GDS, and on the working checkout's        section 6;                1.1 and 1.2
+                                                               database, equal to release 1.2's.             runs/release-1.2.rst,     (LU.c 198 and
+                                                                                                             section 7                 219 min)
    ==  ============================================  ========  ============================================  ========================  ===============
 
 Table 5 gives the findings of the release 1.2 plan's own review (the Fecamp-TBS Design Review,
@@ -192,18 +194,18 @@ section "Release 1.2 plan") with the test or run each names.
    ID  Case                                          Fix                                           Run and result
    ==  ============================================  ============================================  =======================================================
    Q1  The routing gate could not be passed.         Candidates are judged against route 8's own   runs/route-9.rst, Tables 1 and 2: latest 3.518 ns on
-                                                     row for the same stage; the targets on the    global routes against 4.185; route 10 signed off in
-                                                     routed, signed-off database.                  the working checkout with every target met
+                                                     row for the same stage; the targets on the    global routes against 4.185; runs/release-1.2.rst,
+                                                     routed, signed-off database.                  Table 2: every target met on the release database
    Q2  The idle target rested on delay that the      The plan derives the tree's 1.09 mW from the  runs/latency-1.rst, Table 4 (1.41 to 1.47 ns without
-       spread and port-skew bars still require.      registers' arrival and carries their delay    the delay buffers); route 10: 0.820 mW, port skew
-                                                     on delay cells.                               0.129 ns
-   Q3  An RTL change to the enables had no check     No RTL change was needed: the layout meets    ``make gate-paths`` on route 10: +0.655 ns worst
-       that could decide it.                         the enable margin, so the RTL stays at
+       spread and port-skew bars still require.      registers' arrival and carries their delay    the delay buffers); release 1.2: 0.820 mW, port skew
+                                                     on delay cells.                               0.129 ns (runs/release-1.2.rst, Table 1)
+   Q3  An RTL change to the enables had no check     No RTL change was needed: the layout meets    ``make gate-paths`` on the release run: +0.655 ns
+       that could decide it.                         the enable margin, so the RTL stays at        worst (runs/release-1.2.rst, Table 6)
                                                      ``163c2ad``.
-   Q4  The hold target exceeded the flow's repair    Margins derived from the gap (plan, section   route 10: hold +0.100 ns, setup +0.419 ns; the
+   Q4  The hold target exceeded the flow's repair    Margins derived from the gap (plan, section   release 1.2: hold +0.100 ns, setup +0.419 ns; the
        margin, and raising it cost setup.            3.6); hold cells without need come out.       ``ev_data[152]`` path still carries two hold cells
-                                                                                                   (1.21 ns) and keeps +0.526 ns (flow's Liberty)
+                                                                                                   (1.21 ns) and keeps +0.526 ns (flow's Liberty,
+                                                                                                   route 10, the same database)
    Q5  A clock routing rule would be stripped        The rule goes back on unchanged nets.         ``5_route.odb``: 999 of 3,857 clock nets with the rule,
-       before the routes that count.                                                               ``6_final.odb``: 950 of 4,030 (route 10)
+       before the routes that count.                                                               ``6_final.odb``: 950 of 4,030 (release 1.2)
    ==  ============================================  ============================================  =======================================================
-

@@ -7,9 +7,11 @@ with eight SRAM macros, two asynchronous clocks (``clk`` at 115 MHz and ``cmd_cl
 and two modes, functional and scan shift. Its ports are specified in
 the Fecamp-TBS Interface Specification and its floorplan and clocking in the Fecamp-TBS Design Plan.
 These notes give what the chip needs to place, connect and time the block. Every measured figure
-in them comes from the release run of release 1.1, ``make signoff`` with ``--release`` on a clean
-clone of commit ``2e3d56a``, followed by ``make handoff`` in the same clone (runs/release-1.1.rst).
-Release 1.1 has the ports, outline, pins and RTL of release 1.0 and a new clock tree.
+in them comes from the release run of release 1.2, ``make signoff`` with ``--release`` on a clean
+clone of commit ``9ab3876``, followed by ``make handoff`` in the same clone (runs/release-1.2.rst).
+Release 1.2 has the ports, outline, pins and RTL of releases 1.0 and 1.1 and a clock tree of
+lower latency: the chip balances against a ``clk`` insertion delay about 0.94 ns shorter at the
+slow corner than release 1.1's (section 3.2).
 
 1. Views
 ========
@@ -112,7 +114,7 @@ Table 3 gives what each layer holds and what the abstract shows.
 
 TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
 block draws nothing on TopMetal2, in the database or in the GDS, and ``check-topmetal2`` found no
-shape there in the release run (runs/release-1.1.rst). Over the block the chip must keep to the
+shape there in the release run (runs/release-1.2.rst). Over the block the chip must keep to the
 rules below.
 
 * The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run
@@ -195,7 +197,7 @@ The resets and the scan chains are given in section 6.
 -------------------------
 
 The chip's clock tree must allow for the insertion delay of Table 6, measured by the clock tree
-check on the release run (runs/release-1.1.rst) and written to ``tbs_clocks.csv``. The delay counts
+check on the release run (runs/release-1.2.rst) and written to ``tbs_clocks.csv``. The delay counts
 from the clock edge at the port, driven by ``sg13g2_buf_4`` as in the constraints, to the clock pin
 of every register. It is the mean of the early and late arrival, so the 5% on-chip variation
 cancels. The slow and fast corners read the extraction scaled by 1.12 and 0.88, as sign-off and the
@@ -206,21 +208,23 @@ timing models do, and the typical corner the nominal one.
    ===========  ======  =========  ========  =====  ======
    Clock        Corner  Registers  Earliest  Mean   Latest
    ===========  ======  =========  ========  =====  ======
-   ``clk``      slow    7,231      3.766     3.955  4.120
-   ``clk``      typ     7,231      2.303     2.427  2.587
-   ``clk``      fast    7,231      1.483     1.580  1.731
-   ``cmd_clk``  slow    144        0.775     0.804  0.823
-   ``cmd_clk``  typ     144        0.485     0.502  0.513
-   ``cmd_clk``  fast    144        0.324     0.333  0.339
+   ``clk``      slow    7,231      2.833     3.011  3.131
+   ``clk``      typ     7,231      1.763     1.871  1.960
+   ``clk``      fast    7,231      1.155     1.236  1.324
+   ``cmd_clk``  slow    144        0.719     0.775  0.809
+   ``cmd_clk``  typ     144        0.449     0.488  0.509
+   ``cmd_clk``  fast    144        0.304     0.327  0.339
    ===========  ======  =========  ========  =====  ======
 
-The earliest ``clk`` register is ``u_cmd_decode.word[29]`` at the slow corner,
-``u_cmd_decode.word[7]`` at the typical corner and ``u_search.sum4_before[23]`` at the fast
-corner. The latest is ``u_event_buf.macro_capture[2].fields[53]`` at the slow corner and
-``u_event_buf.last_read[3]`` at the others. The 12 macro clock pins lie inside the ``clk``
-spread, which is 0.354, 0.283 and 0.248 ns and within the plan's budget of 0.5 ns at every corner.
-On ``cmd_clk`` the latest register is ``u_cmd_cdc.entry_storage[3].stored[1]`` at the slow corner
-and ``u_cmd_cdc.entry_storage[3].stored[14]`` at the others. The timing models give the same tree as ``min_clock_tree_path`` and
+The earliest ``clk`` register is ``u_event_buf.frame_overflow[5]`` at the slow and typical
+corners and ``u_event_buf.macro_capture[2].fields[33]`` at the fast corner. The latest is
+``u_band.band_row[0].stored_first[30]`` at the slow corner and ``u_event_buf.last_read[2]`` at
+the others. The 12 macro clock pins lie inside the ``clk`` spread, which is 0.297, 0.196 and
+0.169 ns and within the plan's budget of 0.5 ns at every corner. The mean ``clk`` insertion fell
+from 3.955, 2.427 and 1.580 ns in release 1.1 to 3.011, 1.871 and 1.236 ns, and the latest
+register is within the plan's latency budget of 3.3, 2.10 and 1.40 ns (Fecamp-TBS Design Plan,
+section 2.4). On ``cmd_clk`` the latest register is ``u_cmd_cdc.entry_storage[3].stored[31]`` at
+every corner. The timing models give the same tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` without the port's driving cell (section 4.2), which is about 0.2 ns less
 at the slow corner.
 
@@ -255,7 +259,7 @@ report of two unconstrained inputs names exactly these.
 
 The budgets hold only while every port register is clocked close to the mean arrival that they count
 from. Table 8 gives the mean and the largest departure from it in the functional mode, from the
-sign-off report of the release run (runs/release-1.1.rst), against the limits that sign-off applies.
+sign-off report of the release run (runs/release-1.2.rst), against the limits that sign-off applies.
 The shift mode has the same tree and a limit of 1.2 ns.
 
 .. table:: Table 8. Port-register skew, release run, functional mode (ns)
@@ -263,12 +267,12 @@ The shift mode has the same tree and a limit of 1.2 ns.
    ===========  ======  ==============  =====  =====  =====  ===========================================
    Clock        Corner  Port registers  Mean   Skew   Limit  Register farthest from the mean
    ===========  ======  ==============  =====  =====  =====  ===========================================
-   ``clk``      slow    2,523           3.954  0.149  0.5    ``u_event_buf.macro_capture[2].fields[14]``
-   ``clk``      typ     2,523           2.428  0.125  0.5    ``u_event_buf.macro_capture[2].fields[14]``
-   ``clk``      fast    2,523           1.580  0.100  0.5    ``u_downlink.dl_valid``
-   ``cmd_clk``  slow    130             0.804  0.029  0.6    ``u_cmd_cdc.cmd_ready``
-   ``cmd_clk``  typ     130             0.503  0.018  0.6    ``u_cmd_cdc.cmd_ready``
-   ``cmd_clk``  fast    130             0.333  0.009  0.6    ``u_cmd_cdc.entry_storage[2].stored[8]``
+   ``clk``      slow    2,523           3.011  0.129  0.5    ``lane_fifo[5].u_fifo.head_entry[11]``
+   ``clk``      typ     2,523           1.871  0.084  0.5    ``u_event_buf.macro_capture[2].fields[14]``
+   ``clk``      fast    2,523           1.236  0.071  0.5    ``u_event_buf.macro_capture[2].fields[14]``
+   ``cmd_clk``  slow    130             0.775  0.048  0.6    ``u_link_write_reset.first_stage``
+   ``cmd_clk``  typ     130             0.488  0.035  0.6    ``u_link_write_reset.first_stage``
+   ``cmd_clk``  fast    130             0.327  0.021  0.6    ``u_link_write_reset.first_stage``
    ===========  ======  ==============  =====  =====  =====  ===========================================
 
 3.5 SDC files
@@ -331,7 +335,7 @@ those pins (STA-1648, STA-1650) and skips them.
 5.1 Power by load
 -----------------
 
-The power was measured on the routed netlist of the release run (runs/release-1.1.rst) with its
+The power was measured on the routed netlist of the release run (runs/release-1.2.rst) with its
 extracted parasitics, by ``report_power`` on the activity of the testbench's three power runs, each
 over the window in which its load holds. Table 10 gives it by ``report_power`` group. The clock,
 sequential, combinational and macro columns are internal and switching power, and the leakage of
@@ -339,21 +343,23 @@ every group is gathered in its own column, so each total is the sum of its row.
 
 .. table:: Table 10. Power by load, release run, typical corner (mW)
 
-   =======  ======  ==========  =============  =========  =======  =========
-   Load     Clock   Sequential  Combinational  Macro (e)  Leakage  Total (e)
-   =======  ======  ==========  =============  =========  =======  =========
-   idle     1.773   0.186       0.000          0.000      0.014    1.973
-   partial  3.435   1.568       0.620          0.415      0.014    6.052
-   full     11.071  7.818       3.380          5.219      0.014    27.502
-   =======  ======  ==========  =============  =========  =======  =========
+   =======  =====  ==========  =============  =========  =======  =========
+   Load     Clock  Sequential  Combinational  Macro (e)  Leakage  Total (e)
+   =======  =====  ==========  =============  =========  =======  =========
+   idle     0.919  0.186       0.000          0.000      0.014    1.119
+   partial  2.289  1.571       0.608          0.415      0.015    4.898
+   full     9.143  7.832       3.337          5.219      0.015    25.547
+   =======  =====  ==========  =============  =========  =======  =========
 
 Figures marked (e) are estimates. The macro power rests on the kit's typical SRAM Liberty views
 (``RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C`` and
 ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``), whose internal power is one scalar value per
 pin event, and no other corner was measured. The leakage column holds 0.003 mW of SRAM leakage
-from the same views. The standard-cell power, which the power targets are set on, is 1.970, 5.634
-and 22.280 mW, so idle is 8.8% and partial load 25.3% of full load against limits of 15% and
-40%. The clock network takes 11.071 mW at full load, 40.6% less than release 1.0's 18.642 mW. Table 11 gives the conditions of each load.
+from the same views. The standard-cell power, which the power targets are set on, is 1.117, 4.480
+and 20.325 mW, so idle is 5.5% and partial load 22.0% of full load against limits of 15% and
+40%. The clock network takes 9.143 mW at full load and 0.919 mW at idle, against 11.071 and
+1.773 mW in release 1.1 and 18.642 and 3.104 mW in release 1.0. Table 11 gives the conditions of
+each load.
 
 .. table:: Table 11. Conditions of the power figures
 
@@ -377,8 +383,8 @@ running, no events and no search, and the partial run two beams at one event eve
 
 The block has one supply pair, so ``VDD`` and ``VSS`` carry the same current. Table 12 gives the
 current and the static drop of each rail from the sign-off report of the release run
-(runs/release-1.1.rst). Sign-off computes the drop from its own power of the whole ``test=workload``
-run (130,987.8 ns, 22.85 mW at the typical corner), with an ideal supply along every TopMetal1 pin
+(runs/release-1.2.rst). Sign-off computes the drop from its own power of the whole ``test=workload``
+run (130,987.8 ns, 21.07 mW at the typical corner), with an ideal supply along every TopMetal1 pin
 strap. The chip's share is what the 2% limit leaves to the chip's grid down to the straps.
 
 .. table:: Table 12. Supply current and static drop, release run
@@ -387,15 +393,15 @@ strap. The chip's share is what the 2% limit leaves to the chip's grid down to t
    Rail    Current (mA)  Worst drop  Worst drop  Average drop  Chip's share  Worst point (um)
                          (mV)        (%)         (mV)          (%)
    ======  ============  ==========  ==========  ============  ============  ================
-   VDD     19.04         0.622       0.052       0.063         1.948         497.4, 771.4
-   VSS     19.04         0.763       0.064       0.065         1.936         247.2, 956.6
+   VDD     17.56         0.589       0.049       0.057         1.951         1,493.8, 528.9
+   VSS     17.56         0.609       0.051       0.058         1.949         1,874.1, 857.9
    ======  ============  ==========  ==========  ============  ============  ================
 
-The sustained full load of Table 10 draws 27.50 mW, 20% more than the whole run, which is about
-22.9 mA a rail. Scaled by the same ratio, the worst drop would be about 0.75 mV on ``VDD`` and
-0.92 mV on ``VSS`` (0.077%). These two figures are estimates, because no drop analysis ran on
+The sustained full load of Table 10 draws 25.55 mW, 21% more than the whole run, which is about
+21.3 mA a rail. Scaled by the same ratio, the worst drop would be about 0.71 mV on ``VDD`` and
+0.74 mV on ``VSS`` (0.062%). These two figures are estimates, because no drop analysis ran on
 that activity. The worst points lie at a balancing stage of the clock tree (``VDD``) and at a
-lane FIFO's clock buffer (``VSS``).
+hold cell (``VSS``).
 
 6. Resets and scan
 ==================
@@ -429,7 +435,7 @@ the configuration and loses only the words in the command FIFO and a partial pac
 6.2 Scan chains
 ---------------
 
-Table 14 gives the eight scan chains of the release run (runs/release-1.1.rst), whose lengths the
+Table 14 gives the eight scan chains of the release run (runs/release-1.2.rst), whose lengths the
 scan shift check measured on the routed netlist. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain crosses between the clocks.
 
@@ -502,7 +508,7 @@ clock figures follow the extraction that the clock tree check read at each corne
 ``parasitics`` column names. The own checks of ``make signoff`` read the nominal extraction at
 every corner unless ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` name the scaled files, which
 ``make signoff`` does. The release run wrote both files from its own reports, and its database
-is the same file as route 8's (runs/release-1.1.rst).
+is the same file as route 10's (runs/release-1.2.rst).
 
 8. Checks
 =========

@@ -204,7 +204,9 @@ nine on the merge gate's ``hold_count`` term), and each leaf gate is placed at t
 registers. The enable paths are long in wire rather than in logic, because their source registers
 sit 1 to 2 mm from gates that stand at the root of their branch (runs/latency-1.rst, section 5).
 They are repaired in the last-fix stage to 0.20 ns beyond the setup margin (section 3.6), against
-the 0.5 ns that each must keep at sign-off.
+the 0.5 ns that each must keep at sign-off. In release 1.2 the worst of them, the replay gate's
+enable from ``u_merge.frame_close``, keeps +0.655 ns at sign-off's slow corner, launched at
+3.13 ns against the gate's clock at 1.10 ns (runs/release-1.2.rst, Table 6).
 
 2.4 Clock tree
 --------------
@@ -242,13 +244,16 @@ The latency budget is 3.3 ns at the slow corner for the latest ``clk`` register,
 ``check-layout`` measures it, with 2.10 ns at the typical and 1.40 ns at the fast corner in the
 ratio of route 8's arrivals. Two figures bound it. The tree cannot be faster than its latest
 natural path, the register whose clock passes no balancing stage and no delay buffer. That path
-came at about 3.16 ns in release 1.1 and at 2.94 ns in route 10 (runs/route-10.rst). From above,
+came at about 3.16 ns in release 1.1 and at 2.94 ns in release 1.2 (runs/route-10.rst, whose
+database is release 1.2's). From above,
 the branch-gate enables limit it. A branch gate is clocked from the always-running tree at 0.9 ns or
 later, and the worst enable path of release 1.1 needed 5.04 ns from the launching clock edge to
 the gate's setup (clock-to-Q, cone, wires and the gate's setup time). With the 0.261 ns
 uncertainty and a margin of 0.5 ns, the launching register may be clocked no later than
 8.695 + 0.9 - 0.261 - 5.04 - 0.5 = 3.79 ns. The budget leaves 0.14 ns above the natural path for
-routing and 0.49 ns below the enable limit. Every nanosecond of latency also costs about 0.1 ns of
+routing and 0.49 ns below the enable limit. Release 1.2's latest register arrives at 3.131 ns at
+the slow corner, 1.960 ns at the typical and 1.324 ns at the fast one, and its earliest at
+2.833, 1.763 and 1.155 ns (runs/release-1.2.rst, Table 3). Every nanosecond of latency also costs about 0.1 ns of
 setup and hold margin between distant registers through the 5% on-chip variation of the
 constraints.
 
@@ -260,7 +265,9 @@ natural arrival of 0.8 to 1.0 ns, and twelve of them are port registers. The del
 ``sg13g2_dlygate4sd3_1`` cells (0.6 ns at the slow corner, 4.9 uW at 115 MHz) on the registers'
 own nets, about four a net, 0.2 mW for the eight nets, where 23 shared ``sg13g2_buf_8`` (9.3 uW
 each, and their wires) carried it in release 1.1. The rest of the budget is the trunk to the 20
-gates and the 32 registers, its buffers and about 2.3 pF of wire.
+gates and the 32 registers, its buffers and about 2.3 pF of wire. In release 1.2 the
+always-running tree takes 0.820 mW at idle (section 6, Table 20), and its twelve port registers
+keep the port-register skew to 0.129 ns.
 
 The spread of ``clk`` over all its sinks, registers and macro clock pins, is held to 0.5 ns at
 every corner, as ``check-layout`` measures it on the routed database. Hold sets the value. The
@@ -274,7 +281,8 @@ slow corner, needed up to six delay cells (3.94 ns slow) on such a hop, behind
 is a loss on the path from the latest register to the earliest one. The logic paths of sections
 3.2 to 3.4 closed in release 1.0 with 1.71 ns of spread, so 0.5 ns is not their limit, and the
 macro read path of section 3.1 keeps 0.10 ns for the local skew between a macro and its capture
-registers.
+registers. Release 1.2 spreads over 0.297, 0.196 and 0.169 ns at the slow, typical and fast
+corners (runs/release-1.2.rst, Table 3).
 
 2.5 Scan
 --------
@@ -473,6 +481,12 @@ setup repair the last-fix stage takes out each hold cell whose paths keep the ho
 count from the reference register nearest the mean clock arrival, and an ``ev_data`` register
 clocked 0.16 ns after it at the fast corner needs that much delay on a path that has none
 (runs/latency-1.rst, section 8). The minimum input delay stays at 0.0 ns.
+
+On release 1.2 sign-off read setup +0.419 ns in the functional mode at the slow corner, the
+clock-gate enables +0.655 ns and hold +0.100 ns at the fast corner, with 2,592 hold cells
+(runs/release-1.2.rst, Table 1). The hold margin is bought with 708 more hold cells than release
+1.1, most on scan hops; timing the last fix with sign-off's Liberty revision would remove the gap
+that it covers, and was not tried.
 
 4. Memories
 ===========
@@ -759,25 +773,25 @@ testbench runs, first after placement and then on the routed design with extract
 where the power script (``scripts/power``) runs all three workloads in one run. Full load is the
 sustained workload.
 
-Table 20 gives the clock network as built, from the routed database of route 10 at the typical
-corner with the activity of the three runs (runs/route-10.rst), beside route 8, the database of
-release 1.1. The tree that always runs is the root's buffers, the trunk to the 20 gates on it,
+Table 20 gives the clock network as built, from the routed database of release 1.2 at the typical
+corner with the activity of the three runs (runs/release-1.2.rst; the database is route 10's,
+runs/route-10.rst), beside route 8, the database of release 1.1. The tree that always runs is the root's buffers, the trunk to the 20 gates on it,
 and the balancing stages on the nets of its 32 registers, 99 cells in all. The tree builder adds
 no delay buffer.
 
 .. table:: Table 20. Clock power as built (mW)
 
-   ===================================  ======  =======  ======  ===============
-   Part                                 Idle    Partial  Full    Route 8, full
-   ===================================  ======  =======  ======  ===============
-   always-running tree                  0.820   0.820    0.820   1.669
-   branch gates                         0.030   0.040    0.060   0.067
-   tree between branch and leaf gates   0.000   0.719    4.812   5.990
-   leaf gates and leaf trees            0.005   0.637    3.327   3.279
-   ``cmd_clk`` tree                     0.059   0.059    0.059   0.068
-   Clock group                          0.914   2.274    9.078   11.073
-   all standard cells                   1.117   4.480    20.325  22.280
-   ===================================  ======  =======  ======  ===============
+   ==================================  =====  =======  ======  =================
+   Part                                Idle   Partial  Full    Release 1.1, full
+   ==================================  =====  =======  ======  =================
+   always-running tree                 0.820  0.820    0.820   1.669
+   branch gates                        0.030  0.040    0.060   0.067
+   tree between branch and leaf gates  0.000  0.719    4.812   5.990
+   leaf gates and leaf trees           0.005  0.637    3.327   3.279
+   ``cmd_clk`` tree                    0.059  0.059    0.059   0.068
+   Clock group                         0.914  2.274    9.078   11.073
+   all standard cells                  1.117  4.480    20.325  22.280
+   ==================================  =====  =======  ======  =================
 
 Idle is 5.5% of full load, within the budget of 10%, and partial load 22.0%. The always-running
 tree is within its budget of 1.09 mW (section 2.4).

@@ -19,7 +19,10 @@ release run, ``make signoff`` with ``--release`` from a clean clone of ``a926ebc
 is the same file as route 6's, so its func figure is route 6's. Repeat A and B of
 runs/repeat-1.rst gave that database too and have no rows of their own. Routes 7 and 8 are the
 first routes of the tree of runs/tree-1.rst, made by ``make eco`` and ``make signoff`` in the
-working checkout, and their databases were not timed by ``make report-func``.
+working checkout, and their databases were not timed by ``make report-func``. Rel-1.1 is the
+release run of ``2e3d56a``, whose database is route 8's. Routes 9 and 10 build the tree without
+the tree builder's delay buffers, route 11 is route 10's flow rebuilt at eight threads, and
+rel-1.2 is the release run of release 1.2, whose database is route 10's and route 11's.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -59,7 +62,9 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    rel-1.0   sign-off   +0.224    +0.054         0.0       +0.088     0         0    876,849     release-1.0.rst
    route-7   sign-off   +0.125    --             0.0       +0.084     0         0    821,381     route-7.rst
    route-8   sign-off   +0.097    --             0.0       +0.042     0         0    823,489     route-8.rst
+   rel-1.1   sign-off   +0.097    --             0.0       +0.042     0         0    823,489     release-1.1.rst
    route-9   sign-off   +0.479    --             0.0       +0.082     0         0    817,870     route-9.rst
    route-10  sign-off   +0.419    --             0.0       +0.100     0         0    834,934     route-10.rst
    route-11  sign-off   +0.419    --             0.0       +0.100     0         0    834,934     route-10.rst
+   rel-1.2   sign-off   +0.419    --             0.0       +0.100     0         0    834,934     release-1.2.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================

@@ -10,102 +10,85 @@ downlink packets. Configuration arrives as typed packets on a 32-bit command str
 domain. The block is one flat level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the
 slow corner. Because it is one level, sign-off's timing is already flat.
 
-![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/release-1.1.png)
+![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/release-1.2.png)
 
-*The released layout, registers coloured by unit (runs/release-1.1.rst). The clock tree is drawn in
-runs/release-1.1-clock.png.*
+*The released layout, registers coloured by unit (runs/release-1.2.rst). The clock tree is drawn in
+runs/release-1.2-clock.png.*
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 lowers the clock latency and gives the clock-gate enables a real margin on the same
-outline, RTL, function and targets. It has not been released yet. The flow of `49eb113` met
-every target of release 1.2 in the working run route 10 (runs/route-10.rst), except that the
-kit's extra DRC decks have not yet run on it, and its route and final stages ran at four threads.
-The same flow, rebuilt from an empty build folder at the pinned eight threads in a fresh clone,
-gave route 10's databases byte for byte, and `make signoff SIGNOFF_FLAGS=--record` on that
-database gave `SIGNOFF PASS tbs: 29 passed` with every own check passing; `runs/signoff.csv` now
-holds its figures.
-
-The tree builder no longer adds its own delay buffers, which lifted every sink to 3.8 to 4.1 ns in
-release 1.1 (runs/latency-1.rst). The flow's balancing carries the delay that early subtrees and
-the 32 ungated registers need on delay cells, clock nets are routed on Metal4 and Metal5, the
-tree builder's spacing rule stays on the clock nets that the edits leave alone, and the last-fix
-stage repairs setup, the gate enables and hold to margins derived from the gap between the flow's
-and sign-off's timing (doc/plan.rst, sections 2.4 and 3.6).
-
-| Figure | Release 1.1 (route 8) | Route 10 | Target of release 1.2 |
-|---|---|---|---|
-| Latest / earliest `clk` register, slow (ns) | 4.120 / 3.766 | 3.131 / 2.833 | latest at most 3.3 |
-| Spread of `clk`, slow / typ / fast (ns) | 0.354 / 0.283 / 0.248 | 0.297 / 0.196 / 0.169 | at most 0.5 |
-| Setup, functional mode, slow corner (ns) | +0.097 | +0.419 | at least +0.30 |
-| Worst clock-gate enable, slow corner (ns) | +0.097 | +0.655 | at least +0.50 |
-| Hold, fast corner (ns) | +0.042 | +0.100 | at least +0.088 |
-| Clock group, idle / partial / full (mW) | 1.773 / 3.435 / 11.071 | 0.914 / 2.274 / 9.078 | idle at most 1.2, full at most 10.0 |
-| Always-running tree (mW) | 1.669 | 0.820 | about 1.09 |
-| Standard cells, idle / full and partial / full | 8.8%, 25.3% | 5.5%, 22.0% | 10%, 40% |
-| Clock-pin slew, typical (ps) | 87 | 116 | at most 150 |
-| Port-register skew (ns) | 0.149 | 0.129 | at most 0.5 |
-| Standard-cell area (um2) | 823,489 | 834,934 | |
-| Hold cells | 1,884 | 2,592 | |
-| Clock buffers | 3,463 | 3,625 and 205 delay cells | |
-
-Route 10's figures are sign-off's and the own checks' on its database (`make signoff` in the
-working checkout, with `record` failing only against release 1.1's recorded figures). On route 10's GDS
-every extra deck but the one of LU.c and LU.c1 finished without a marker; that deck, which took
-198 minutes on release 1.1, was stopped unfinished (runs/route-10.rst, section 7). What is left
-for the release: the extra decks again on the final database, all of them to the end, then `make signoff SIGNOFF_FLAGS=--release` and `make handoff` on a fresh clone of the
-release commit.
-
-## Release 1.1
-
-Release 1.1 is commit `2e3d56a`. It rebuilds the clock tree of release 1.0 for power and skew on
-the same outline, RTL (`163c2ad`), function and targets. `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` on a fresh clone of that commit, beside the working checkout so that the
-locked limits were compared, rebuilt the block from an empty `build/` and gave
+Release 1.2 is commit `9ab3876`. It lowers the clock latency of release 1.1 and gives the
+clock-gate enables a real margin, on the same outline, RTL (`163c2ad`), function and targets.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a fresh clone of that commit, beside the
+working checkout so that the locked limits were compared, rebuilt the block from an empty
+`build/` and gave
 
     SIGNOFF PASS tbs: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with every own check passing on the same database, and `make handoff` then wrote and checked the
-views in the same clone (runs/release-1.1.rst). The release database is byte-for-byte the one of route 8, the working
-checkout's run whose figures `runs/signoff.csv` records, in every stage's database from synthesis to the
-last-fix stage (last-fix MD5 `570b972b`).
+views in the same clone (runs/release-1.2.rst). The release database is byte for byte the one of
+route 10 and of its eight-thread rebuild, whose figures `runs/signoff.csv` records, in every
+stage's database from synthesis to the last-fix stage (last-fix MD5 `8843df59`), and its GDS
+equals theirs in every record but the header dates (`make gds-compare`). The kit's
+extra DRC decks, which the release sign-off leaves out, were run to the end on that database in
+the working checkout, and every deck, LU.c and LU.c1 included, finished without a marker
+(`PASS drc 3 of 3` after 13,119 s; runs/release-1.2.rst, section 7).
 
-The tree is now built of `sg13g2_buf_4` and `sg13g2_buf_8` instead of `sg13g2_buf_16`, and its
-latency is balanced below the clock gates three times: on placement estimates after the tree, on
-global-route parasitics after global routing, and on the extraction in the last-fix stage
-(doc/plan.rst, section 2.4; runs/tree-1.rst, runs/route-7.rst, runs/route-8.rst). The clock
-network takes 40.6% less power at full load, and the spread of `clk` over its sinks fell from
-1.71 to 0.35 ns at the slow corner, within the plan's budget of 0.5 ns at every corner.
+In release 1.1 the tree builder's own delay buffers lifted every `clk` register to 3.8 to 4.1 ns
+at the slow corner, and a branch gate's enable was launched 3.3 ns after the gate's own clock
+(runs/latency-1.rst). The tree builder now adds no delay buffer, the flow's balancing carries
+the delay that early subtrees and the 32 ungated registers need on delay cells, clock nets are
+routed on Metal4 and Metal5, the tree builder's spacing rule stays on the clock nets that the edits
+leave alone, and the last-fix stage repairs setup, the gate enables and hold to margins derived
+from the gap between the flow's and sign-off's timing (doc/plan.rst, sections 2.4 and 3.6;
+runs/route-9.rst, runs/route-10.rst). The RTL is unchanged.
 
-### Release 1.0 against release 1.1
+### Releases 1.0, 1.1 and 1.2
 
 Power is `check-power` at the typical corner on each release's routed SPEF, with the activity of
-the three bench runs, in mW. Timing and spread are sign-off's and `check-layout`'s, each on its
-release database.
+the three bench runs, in mW, as the hand-off file `tbs_power.csv` holds it. Timing, spread, slew
+and skew are sign-off's and `check-layout`'s on each release database, the gate-enable slack is
+`make gate-paths` and the hold cells are counted by scripts/hold_census.tcl. Release 1.0's
+register arrivals, gate-enable slack and hold cells were measured afterwards on its release
+database with the scripts of release 1.2 (runs/release-1.2.rst, section 3).
 
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Clock group, idle / partial / full (mW) | 3.104 / 5.812 / 18.642 | 1.773 / 3.435 / 11.071 |
-| Sequential, idle / partial / full (mW) | 0.186 / 1.596 / 7.958 | 0.186 / 1.568 / 7.818 |
-| Combinational, idle / partial / full (mW) | 0.000 / 0.541 / 3.028 | 0.000 / 0.620 / 3.380 |
-| Macro (estimate), idle / partial / full (mW) | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 |
-| Leakage, idle / partial / full (mW) | 0.016 / 0.016 / 0.016 | 0.014 / 0.014 / 0.014 |
-| Total, idle / partial / full (mW) | 3.306 / 8.381 / 34.864 | 1.973 / 6.052 / 27.502 |
-| Standard cells, idle / full and partial / full | 11.1%, 26.9% | 8.8%, 25.3% |
-| Clock group at full load against release 1.0 | | -40.6% |
-| Setup, functional mode, slow corner (ns) | +0.224 | +0.097 |
-| Hold, fast corner (ns) | +0.088 | +0.042 |
-| Spread of `clk` over its sinks, slow / typ / fast (ns) | 1.710 / 1.108 / 0.758 | 0.354 / 0.283 / 0.248 |
-| Clock-pin slew, typical corner (ps) | 130 | 87 |
-| Port-register skew (ns) | 0.346 | 0.149 |
-| Standard-cell area (um2) | 876,849 | 823,489 |
-| Clock buffers and inverters | 3,340 (2,878 `sg13g2_buf_16`, 454 dummy loads) | 3,463 (2,240 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 904 `sg13g2_buf_2`, 4 delay cells) |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Commit and record | `a926ebc`, runs/release-1.0.rst | `2e3d56a`, runs/release-1.1.rst | `9ab3876`, runs/release-1.2.rst |
+| Clock group, idle / partial / full (mW) | 3.104 / 5.812 / 18.642 | 1.773 / 3.435 / 11.071 | 0.919 / 2.289 / 9.143 |
+| Sequential, idle / partial / full (mW) | 0.186 / 1.596 / 7.958 | 0.186 / 1.568 / 7.818 | 0.186 / 1.571 / 7.832 |
+| Combinational, idle / partial / full (mW) | 0.000 / 0.541 / 3.028 | 0.000 / 0.620 / 3.380 | 0.000 / 0.608 / 3.337 |
+| Macro (estimate), idle / partial / full (mW) | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 |
+| Leakage, idle / partial / full (mW) | 0.016 / 0.016 / 0.016 | 0.014 / 0.014 / 0.014 | 0.014 / 0.015 / 0.015 |
+| Total, idle / partial / full (mW) | 3.306 / 8.381 / 34.864 | 1.973 / 6.052 / 27.502 | 1.119 / 4.898 / 25.547 |
+| Standard cells, idle / full and partial / full | 11.1%, 26.9% | 8.8%, 25.3% | 5.5%, 22.0% |
+| Clock group at full load against release 1.0 |  | -40.6% | -51.0% |
+| Always-running tree, idle (mW) | 2.929 | 1.669 | 0.820 |
+| Setup, functional mode, slow corner (ns) | +0.224 | +0.097 | +0.419 |
+| Worst clock-gate enable, slow corner (ns) | +0.546 | +0.097 | +0.655 |
+| Hold, fast corner (ns) | +0.088 | +0.042 | +0.100 |
+| Latest / earliest `clk` register, slow (ns) | 4.195 / 2.484 | 4.120 / 3.766 | 3.131 / 2.833 |
+| Spread of `clk`, slow / typ / fast (ns) | 1.710 / 1.108 / 0.758 | 0.354 / 0.283 / 0.248 | 0.297 / 0.196 / 0.169 |
+| Clock-pin slew, typical corner (ps) | 130 | 87 | 116 |
+| Port-register skew, slow corner (ns) | 0.346 | 0.149 | 0.129 |
+| Standard-cell area (um2) | 876,849 | 823,489 | 834,934 |
+| Hold cells | 2,212 | 1,884 | 2,592 |
+| Clock buffers and delay cells | 3,340 (2,878 `sg13g2_buf_16`, 454 dummy loads) | 3,463 (2,240 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 904 `sg13g2_buf_2`, 4 delay cells) | 3,830 (1,978 `sg13g2_buf_8`, 228 `sg13g2_buf_4`, 1,418 `sg13g2_buf_2`, 1 `sg13g2_buf_16`, 205 delay cells) |
 
-Setup and hold are below release 1.0, though met at every corner. The worst setup path is the
-enable of the event buffer's branch gate: balancing below the gates puts the gate's clock 3.30 ns
-ahead of the register that drives its enable. The worst hold paths are the address inputs of
-`u_event_ram[3]`, whose clock comes 0.10 ns after their registers', against the macro's 0.32 ns
-hold time (runs/route-8.rst, section 3).
+Every target of release 1.2 is met (runs/release-1.2.rst, Table 2). The Clock group fell by
+17.4% at full load and 48.1% at idle against release 1.1, the latest register by 0.99 ns, and
+setup, the gate enables and hold are all above release 1.0's figures. The cost is 2,592 hold
+cells, 708 more than release 1.1, most on scan hops, because the last fix repairs hold to 0.17 ns
+to cover the gap between the flow's cell Liberty and sign-off's.
+
+## Release 1.1
+
+Release 1.1 is commit `2e3d56a`, made by the same command on a fresh clone of that commit
+(runs/release-1.1.rst). It rebuilt the clock tree of release 1.0 for power and skew: a tree of
+`sg13g2_buf_4` and `sg13g2_buf_8` instead of `sg13g2_buf_16`, balanced below the clock gates three
+times, on placement estimates, on global-route parasitics and on the last-fix extraction. Its
+database is byte for byte the one of route 8 (runs/route-8.rst). The kit's extra DRC decks were
+run on its GDS afterwards and drew no marker (runs/release-1.1.rst, section 6).
 
 ## Release 1.0
 
@@ -117,29 +100,33 @@ LU.c and LU.c1 included, drew no marker (runs/release-1.0.rst, section 6).
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run unless the last column names another run.
+Every figure below comes from the release 1.2 run unless the last column names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.097 ns, both modes, every corner met | sign-off (slack) |
-| Hold, every corner | slack >= 0 | +0.042 ns (fast corner) | sign-off (slack) |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.419 ns, both modes, every corner met | sign-off (slack) |
+| Hold, every corner | slack >= 0 | +0.100 ns (fast corner) | sign-off (slack) |
 | Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
 | Band latency after the close | <= 450 cycles | 416 worst over all runs | sign-off (bench, goals) |
 | Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | sign-off (size) |
 | Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
 | Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
-| Utilization without the keep-out | about 52% | 50.75% (823,489 um2 of cells) | `check-layout` |
-| Idle standard-cell power | <= 15% of full load (plan 10%) | 8.8% (routed, SPEF) | `check-power` |
-| Partial-load power | <= 40% of full load | 25.3% (routed, SPEF) | `check-power` |
+| Utilization without the keep-out | about 52% | 51.04% (834,934 um2 of cells) | `check-layout` |
+| Idle standard-cell power | <= 15% of full load (plan 10%) | 5.5% (routed, SPEF) | `check-power` |
+| Partial-load power | <= 40% of full load | 22.0% (routed, SPEF) | `check-power` |
 | Flops behind a clock gate | >= 90% | 99.4% (7,375 flops) | `check-gating` |
 | Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `check-isolation` |
 | Branch clocks at idle | stopped | 0 toggles on all 18 branch gates | `check-isolation` |
-| Spread of `clk` (plan) | <= 0.5 ns at every corner | 0.354, 0.283, 0.248 ns | `check-layout` |
+| Spread of `clk` (plan) | <= 0.5 ns at every corner | 0.297, 0.196, 0.169 ns | `check-layout` |
+| Latest `clk` register, slow corner (plan) | <= 3.3 ns (2.10 typ, 1.40 fast) | 3.131 ns (1.960, 1.324) | `check-layout` |
+| Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.655 ns | `make gate-paths` |
+| Clock group, typical corner (plan) | idle <= 1.2 mW, full <= 10.0 mW | 0.919 mW idle, 9.143 mW full | `check-power` |
+| Kit's extra DRC decks (plan) | finished, no marker | every deck finished, 0 markers (LU.c and LU.c1 after 219 min) | `signoff run --only drc` |
 | Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `check-layout` |
 | TopMetal2 | nothing drawn | nothing in the database or GDS | `check-layout` |
-| Static IR drop | <= 2% per rail | 0.064% | sign-off (ir) |
+| Static IR drop | <= 2% per rail | 0.051% | sign-off (ir) |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off (electrical) |
-| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 87 ps, 0.149 ns | sign-off (clocks) |
+| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 116 ps, 0.129 ns | sign-off (clocks) |
 | Antennas | ratio <= 200 | none over | sign-off (antenna) |
 | DRC, LVS | clean | both clean (the kit's main rules) | sign-off (drc, lvs) |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off (coverage) |
@@ -154,37 +141,41 @@ power figures handed to the chip are in doc/integration.rst, section 5.
 Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
 `163c2ad`, doc/plan.rst section 8), the reference model and the twelve-run testbench, coverage and
 mutants, the constraints of both modes, the floorplan on the outline at freeze, and the routed
-layout with its GDS, signed off at the release bars. `make handoff` writes the views and the power
+layout with its GDS, signed off at the release bars in release 1.2, which also meets the plan's
+latency, gate-enable, hold and clock-power targets. `make handoff` writes the views and the power
 and clock figures for chip integration (doc/integration.rst), and its check passed on the release
 views. `signoff/pending` is empty, and `tb/` equals its locked copy.
 
 Not checked or not met:
 
-- In release 1.1 setup (+0.097 ns) and hold (+0.042 ns) are met but below release 1.0's +0.224 and
-  +0.088 ns (runs/route-8.rst, runs/latency-1.rst). The flow of release 1.2 wins them back
-  (route 10: +0.419 and +0.100 ns), but is not released yet.
-- Route 10 carries 2,592 hold cells against release 1.1's 1,884, most on scan hops, because the
-  last fix repairs hold to 0.17 ns to cover the gap between the flow's cell Liberty and sign-off's.
-  Timing the last fix with sign-off's Liberty would remove that gap; it was not tried.
+- Release 1.2 carries 2,592 hold cells against release 1.1's 1,884 (1,624 of them on scan hops),
+  because the last fix repairs hold to 0.17 ns to cover the gap between the flow's cell Liberty
+  (revision 0.1.4 of the kit) and sign-off's (0.1.3, the flow platform's copy). Timing the last
+  fix with sign-off's Liberty would remove that gap; it was not tried.
+- The `ev_data[152]` input path still carries two hold cells (1.21 ns) and keeps +0.526 ns of
+  setup on the flow's Liberty; the input ports' hold delay counts from the mean clock arrival,
+  and the locked minimum input delay of 0.0 ns stays (doc/plan.rst, section 3.6).
+- Sign-off counts 14,924 excepted endpoints and 46,175 timed endpoints on the release 1.2
+  database against 14,922 and 46,174 on release 1.1's, with the same exceptions. The early
+  sign-off run of `make ci` on the placed database counts 14,922 and 46,174, so the difference
+  comes in after placement; it was not traced further.
 - The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
-  them out (`signoff/tbs.toml`). They were run afterwards, deck by deck, on the GDS of release 1.0
-  and of release 1.1, and no deck drew a marker on either (runs/release-1.1.rst, section 6; LU.c
-  and LU.c1 took 198 minutes). DRC density is not checked: the block is delivered unfilled, and
-  the density rules apply to the filled chip, whose fill covers the block.
-- In release 1.1 the tree builder's own 74 delay buffers run in every cycle on the ungated tree
-  (1.67 mW of the 1.77 mW idle Clock group). The flow of release 1.2 builds the tree without them
-  (route 10: 0.82 mW).
+  them out (`signoff/tbs.toml`). They were run afterwards, deck by deck, on the GDS of each release
+  (runs/release-1.0.rst, runs/release-1.1.rst section 6, runs/release-1.2.rst section 7). DRC
+  density is not checked: the block is delivered unfilled, and the density rules apply to the
+  filled chip, whose fill covers the block.
 - The frozen RTL's branch enables are OR terms, not the registered activity flags of the plan,
-  and the root clocks 14 flops beyond the plan's list (doc/plan.rst, section 2.3).
+  and the root clocks 14 flops beyond the plan's list (doc/plan.rst, section 2.3). The enables
+  meet their margin in the layout (+0.655 ns), so the RTL was not changed.
 - One survivor of the mutant draw, the test pin of lane 1's branch clock gate held at 1, changes
   only power. The sign-off bench may not reach inside the design, so the rule that it breaks is
   held by the own isolation check on the netlist, outside the draw, and only for the idle window
   (runs/mutants-3.rst).
-- The global-route database (`5_1_grt.odb`) differs in a few hundred bytes between builds,
-  without any effect on the routed database, and the GDS and SPEF headers carry the date of the
-  run (runs/repeat-1.rst). The tree stage gave the same database at four and eight threads
-  (runs/route-7.rst), and so did the route and final stages of the release 1.2 flow
-  (runs/route-10.rst, Table 8); synthesis, placement and the last fix were not compared at
+- The global-route database (`5_1_grt.odb`) differed in a few hundred bytes between the builds of
+  release 1.0 and 1.1, without any effect on the routed database, and the GDS and SPEF headers
+  carry the date of the run (runs/repeat-1.rst). The tree stage gave the same database at four
+  and eight threads (runs/route-7.rst), and so did the route and final stages of the release 1.2
+  flow (runs/route-10.rst, Table 8); synthesis, placement and the last fix were not compared at
   another thread count.
 
 ## Tools
@@ -210,6 +201,7 @@ signed off), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its b
 | `make clock-picture` | picture of the clock tree by part, with the branch and leaf gates marked |
 | `make clock-latency` | every `clk` sink's clock path by level and kind of stage, with the tables of the latency records |
 | `make gate-paths` | the five worst clock-gate enable paths of the signed-off database, timed as sign-off times them |
+| `make gds-compare GDS_OTHER=...`, `make gds-compare-bad` | the last-fix GDS against another build's, record by record without the header dates; and the same on a spoiled copy, which must fail |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` is a local folder and is never
 committed. A flow stage runs again only when the content of its inputs changes. Every stage runs
