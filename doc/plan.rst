@@ -485,8 +485,9 @@ clocked 0.16 ns after it at the fast corner needs that much delay on a path that
 On release 1.2 sign-off read setup +0.419 ns in the functional mode at the slow corner, the
 clock-gate enables +0.655 ns and hold +0.100 ns at the fast corner, with 2,592 hold cells
 (runs/release-1.2.rst, Table 1). The hold margin is bought with 708 more hold cells than release
-1.1, most on scan hops; timing the last fix with sign-off's Liberty revision would remove the gap
-that it covers, and was not tried.
+1.1, most on scan hops. Timed with sign-off's Liberty revision after the release, the last fix
+still needed a margin 0.06 to 0.08 ns above the target, and met it at 0.18 ns with 2,166 hold
+cells (runs/eco-2.rst).
 
 4. Memories
 ===========

@@ -23,6 +23,7 @@ working checkout, and their databases were not timed by ``make report-func``. Re
 release run of ``2e3d56a``, whose database is route 8's. Routes 9 and 10 build the tree without
 the tree builder's delay buffers, route 11 is route 10's flow rebuilt at eight threads, and
 rel-1.2 is the release run of release 1.2, whose database is route 10's and route 11's.
+Eco-2a to eco-2c repeat only the last-fix stage of release 1.2 on sign-off's cell Liberty.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -67,4 +68,7 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    route-10  sign-off   +0.419    --             0.0       +0.100     0         0    834,934     route-10.rst
    route-11  sign-off   +0.419    --             0.0       +0.100     0         0    834,934     route-10.rst
    rel-1.2   sign-off   +0.419    --             0.0       +0.100     0         0    834,934     release-1.2.rst
+   eco-2a    sign-off   +0.345    --             0.0       +0.077     0         0    814,749     eco-2.rst
+   eco-2b    sign-off   +0.342    --             0.0       +0.085     0         0    817,106     eco-2.rst
+   eco-2c    sign-off   +0.326    --             0.0       +0.096     0         0    828,014     eco-2.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================

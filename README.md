@@ -121,7 +121,7 @@ Every figure below comes from the release 1.2 run unless the last column names a
 | Latest `clk` register, slow corner (plan) | <= 3.3 ns (2.10 typ, 1.40 fast) | 3.131 ns (1.960, 1.324) | `check-layout` |
 | Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.655 ns | `make gate-paths` |
 | Clock group, typical corner (plan) | idle <= 1.2 mW, full <= 10.0 mW | 0.919 mW idle, 9.143 mW full | `check-power` |
-| Kit's extra DRC decks (plan) | finished, no marker | every deck finished, 0 markers (LU.c and LU.c1 after 219 min) | `signoff run --only drc` |
+| Kit's extra DRC decks (release 1.2) | finished, no marker | every deck finished, 0 markers (LU.c and LU.c1 after 219 min) | `signoff run --only drc` |
 | Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `check-layout` |
 | TopMetal2 | nothing drawn | nothing in the database or GDS | `check-layout` |
 | Static IR drop | <= 2% per rail | 0.051% | sign-off (ir) |
@@ -150,8 +150,12 @@ Not checked or not met:
 
 - Release 1.2 carries 2,592 hold cells against release 1.1's 1,884 (1,624 of them on scan hops),
   because the last fix repairs hold to 0.17 ns to cover the gap between the flow's cell Liberty
-  (revision 0.1.4 of the kit) and sign-off's (0.1.3, the flow platform's copy). Timing the last
-  fix with sign-off's Liberty would remove that gap; it was not tried.
+  (revision 0.1.4 of the kit) and sign-off's (0.1.3, the flow platform's copy). After the release,
+  three last-fix runs on sign-off's Liberty (runs/eco-2.rst) gave 1,356, 1,500 and 2,166 hold
+  cells at margins of 0.14, 0.16 and 0.18 ns, and sign-off read hold +0.077, +0.085 and +0.096 ns:
+  only the last meets the target of +0.088 ns, with 426 cells fewer than the release and setup
+  +0.326 ns. That run is not part of the committed flow, and was not repeated or run through the
+  extra DRC decks.
 - The `ev_data[152]` input path still carries two hold cells (1.21 ns) and keeps +0.526 ns of
   setup on the flow's Liberty; the input ports' hold delay counts from the mean clock arrival,
   and the locked minimum input delay of 0.0 ns stays (doc/plan.rst, section 3.6).
