@@ -254,3 +254,6 @@ minutes, LU.a, LU.d and LU.d1 after 14 to 23, the metal, fill and slot rules aft
 front-end deck of 194 rules after 92. The deck of LU.c and LU.c1, which took 198 minutes on
 release 1.1, had not finished when the run was stopped after 94 minutes, so those two rules are
 unchecked on this database and the run gave no verdict.
+
+All the decks, LU.c and LU.c1 included, later ran to the end on the rebuild's final database,
+which equals route 10's and the release's, and drew no marker (runs/release-1.2.rst, section 7).
