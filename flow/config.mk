@@ -11,19 +11,19 @@ FLOW_DIR    := $(TBS_ROOT)/flow
 DESIGN_JSON ?= $(TBS_ROOT)/design.json
 
 # ---------------------------------------------------------------- libraries
-KIT_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_DIR = $(KIT_DIR)/sg13g2_sram
-MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+# The Liberty files are named in flow/libs.mk, which the checks and the
+# hand-off views read too.
+include $(FLOW_DIR)/libs.mk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   = $(TBS_MACROS)
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS  = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_LIBS = $(TBS_SRAM_LIBS_SLOW)
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export SLOW_LIB_FILES = $(TBS_CELL_LIB_SLOW) $(TBS_SRAM_LIBS_SLOW)
+export FAST_LIB_FILES = $(TBS_CELL_LIB_FAST) $(TBS_SRAM_LIBS_FAST)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # ---------------------------------------------------------------- constraints

@@ -28,7 +28,7 @@ ORFS = env -u OLDPWD PWD=$(FLOW_ROOT) $(MAKE) --no-print-directory -C $(FLOW_ROO
 RTL_FILES = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c \
               'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
-SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk
+SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/libs.mk
 FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
                    $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl fastroute.tcl \
                      scan_replace.tcl macros.tcl pdn.tcl)
@@ -244,9 +244,8 @@ report-func:
 synth-stat:
 	@mkdir -p $(REPORT_DIR)
 	STAT_FILES="$(RTL_FILES)" \
-	STAT_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	STAT_MACROS="$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	STAT_LIBERTY=$(TBS_CELL_LIB_SLOW) \
+	STAT_MACROS="$(TBS_SRAM_LIBS_SLOW)" \
 	STAT_REPORT=$(REPORT_DIR)/cells_by_module.txt TMPDIR=/tmp \
 	  yosys -q -c $(FLOW_ROOT)/flow/synth_stat.tcl -l $(REPORT_DIR)/synth_stat.log
 	@cat $(REPORT_DIR)/cells_by_module.txt

@@ -7,26 +7,13 @@ set view $::env(HANDOFF_VIEW)
 set out  $::env(HANDOFF_DIR)
 
 # ---------------------------------------------------------------- corners
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-
-#   corner  standard cells      SRAM macros
-set corner_conditions {
-    slow    slow_1p08V_125C     slow_1p08V_125C
-    typ     typ_1p20V_25C       typ_1p20V_25C
-    fast    fast_1p32V_m40C     fast_1p32V_m55C
-}
-
+# The Liberty files of each corner, as flow/libs.mk names them.
 proc corner_libraries {corner} {
-  foreach {name cells srams} $::corner_conditions {
-    if {$name ne $corner} continue
-    set files [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
-    foreach macro $::macros {
-      lappend files $::kit/sg13g2_sram/lib/${macro}_$srams.lib
-    }
-    return $files
+  set key [dict get {slow SLOW typ TYP fast FAST} $corner]
+  foreach name [list TBS_CELL_LIB_$key TBS_SRAM_LIBS_$key] {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "handoff.tcl: $name is not set" }
   }
-  error "handoff.tcl: no corner named $corner"
+  return [concat $::env(TBS_CELL_LIB_$key) $::env(TBS_SRAM_LIBS_$key)]
 }
 
 # ---------------------------------------------------------------- abstract

@@ -14,8 +14,9 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
-KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
-DEFAULT_LIBERTY = os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_typ_1p20V_25C.lib')
+# The typical corner's cell Liberty, as flow/libs.mk names it (exported by
+# make); a run outside make names it with --liberty.
+DEFAULT_LIBERTY = os.environ.get('TBS_CELL_LIB_TYP', '')
 SELF_TEST_SEED = 7
 SELF_TEST_STEPS = 400
 
@@ -482,6 +483,8 @@ def main():
     parser.add_argument('--self-test', action='store_true', help='simulate the models against Liberty')
     parser.add_argument('--spoil', metavar='CELL', help='invert the first output of CELL, to see the self-test fail')
     arguments = parser.parse_args()
+    if not arguments.liberty:
+        sys.exit('FAIL no Liberty: give --liberty, or run through make, which reads flow/libs.mk')
 
     try:
         os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)

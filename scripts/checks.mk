@@ -153,12 +153,9 @@ LAYOUT_BAD_DIR  = $(CHECKS_DIR)/layout_bad
 LAYOUT_KIT      = $(PDK_ROOT)/ihp-sg13g2
 LAYOUT_SRAM_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_sram/lib
 LAYOUT_MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-LAYOUT_SLOW_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
-LAYOUT_TYP_LIB  = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
-LAYOUT_FAST_LIB = $(LAYOUT_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+LAYOUT_SLOW_LIB = $(TBS_CELL_LIB_SLOW) $(TBS_SRAM_LIBS_SLOW)
+LAYOUT_TYP_LIB  = $(TBS_CELL_LIB_TYP) $(TBS_SRAM_LIBS_TYP)
+LAYOUT_FAST_LIB = $(TBS_CELL_LIB_FAST) $(TBS_SRAM_LIBS_FAST)
 LAYOUT_MAP      = $(LAYOUT_KIT)/libs.tech/klayout/tech/sg13g2.map
 LAYOUT_OPENROAD = timeout 900 openroad -no_init -threads 2 -exit
 
@@ -300,16 +297,14 @@ tree-figures:
 # ---------------------------------------------------------------- clock-gate paths
 # The five worst enable paths of the clk gates (func mode, slow corner),
 # timed on the signed-off database as sign-off times it, then the worst-path
-# tables of that run with them. Sign-off reads the standard cells from the
-# platform's Liberty (revision 0.1.3), whose tables differ from the kit's
-# (0.1.4) by 0.08 ns on route 8's worst gate path, so the same file is read.
+# tables of that run with them, from the
+# Liberty named in flow/libs.mk, as the flow and sign-off do.
 PATHS_RUN     ?= $(SIGNOFF_OUT)
 PATHS_NAME    ?=
 PATHS_TABLE   ?= 1
 PATHS_CORNER   = slow_1p08V_125C
 PATHS_DIR      = $(CHECKS_DIR)/paths
-GATE_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(foreach macro,$(LAYOUT_MACROS),$(LAYOUT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+GATE_LIBERTY  ?= $(LAYOUT_SLOW_LIB)
 
 .PHONY: gate-paths
 gate-paths:

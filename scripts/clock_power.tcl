@@ -32,11 +32,11 @@ foreach file $inputs {
 file mkdir $work
 
 # ---------------------------------------------------------------- libraries
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-foreach library [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib] {
+# The typical corner's files, as flow/libs.mk names them.
+foreach name {TBS_CELL_LIB_TYP TBS_SRAM_LIBS_TYP} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+foreach library [concat $::env(TBS_CELL_LIB_TYP) $::env(TBS_SRAM_LIBS_TYP)] {
   if {![file readable $library]} { fail "missing Liberty $library" }
   read_liberty $library
   puts "LIBERTY $library"

@@ -10,12 +10,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
-KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
-STANDARD_LIBERTY = os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_typ_1p20V_25C.lib')
-MACRO_LIBERTIES = [
-    os.path.join(KIT, 'sg13g2_sram', 'lib', f'{name}_typ_1p20V_25C.lib')
-    for name in ('RM_IHPSG13_2P_512x32_c2_bm_bist', 'RM_IHPSG13_1P_512x64_c2_bm_bist')
-]
+# The typical corner's Liberty files, as flow/libs.mk names them (exported
+# by make).
+STANDARD_LIBERTY = os.environ.get('TBS_CELL_LIB_TYP', '')
+MACRO_LIBERTIES = os.environ.get('TBS_SRAM_LIBS_TYP', '').split()
 CLOCK_GATE_CELLS = ('sg13g2_slgcp_1', 'sg13g2_lgcp_1')
 
 
@@ -36,6 +34,9 @@ class CellType:
 
 def cell_types():
     types = {}
+    if not STANDARD_LIBERTY or len(MACRO_LIBERTIES) != 2:
+        raise SystemExit('FAIL TBS_CELL_LIB_TYP and TBS_SRAM_LIBS_TYP are not set: '
+                         'run through make, which reads flow/libs.mk')
     library = liberty.read(STANDARD_LIBERTY)
     for group in library.children('cell'):
         cell = CellType(group.args[0])

@@ -51,6 +51,8 @@ def require(paths):
 
 def write_cell_models(work):
     path = os.path.join(work, 'cells.v')
+    if not cell_models.DEFAULT_LIBERTY:
+        raise SimulationError('TBS_CELL_LIB_TYP is not set: run through make, which reads flow/libs.mk')
     cell_models.generate(cell_models.DEFAULT_LIBERTY, path)
     return path
 

@@ -2,13 +2,12 @@
 # power.tcl  Standard-cell power of each bench activity
 # ============================================================================
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
 # ---------------------------------------------------------------- libraries
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
+# The typical corner's files, as flow/libs.mk names them.
+foreach name {TBS_CELL_LIB_TYP TBS_SRAM_LIBS_TYP} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { puts "POWER FAIL: $name is not set"; exit 1 }
+}
+set libraries [concat $::env(TBS_CELL_LIB_TYP) $::env(TBS_SRAM_LIBS_TYP)]
 foreach library $libraries {
   read_liberty $library
   puts "LIBERTY $library"

@@ -2,15 +2,15 @@
 # quick_synth.tcl  Flat development netlist for the own checks
 # ============================================================================
 
-set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The slow corner's files, as flow/libs.mk names them.
+set slow_lib $::env(TBS_CELL_LIB_SLOW)
 set macros   {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 
 # ---------------------------------------------------------------- libraries
 yosys read_liberty -lib -overwrite $slow_lib
-foreach macro $macros {
-  yosys read_liberty -lib -overwrite $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+foreach library $::env(TBS_SRAM_LIBS_SLOW) {
+  yosys read_liberty -lib -overwrite $library
 }
 
 # ---------------------------------------------------------------- sources
