@@ -239,6 +239,20 @@ report-func:
 	  grep '^REPORT_FUNC' $$log || { tail -5 $$log; echo "report-func: $$mode failed, see $$log"; exit 1; }; \
 	done
 
+# The chosen cell Liberty against the kit's own revision, on the cells that
+# a netlist uses, for each corner (doc/plan.rst, section 3.7).
+KIT_CELL_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+LIBCMP_NETLIST   ?= $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(ECO_VARIANT)/6_final.v
+
+.PHONY: liberty-compare
+
+liberty-compare:
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  python3 -B $(FLOW_ROOT)/scripts/liberty_compare.py --label $$corner --netlist $(LIBCMP_NETLIST) \
+	    --old $(TBS_CELL_LIB_DIR)/sg13g2_stdcell_$$corner.lib \
+	    --new $(KIT_CELL_LIB_DIR)/sg13g2_stdcell_$$corner.lib || exit 1; \
+	done
+
 # Hierarchical synthesis for the cell count by module only; the flow itself
 # synthesizes flat.
 synth-stat:

@@ -71,3 +71,41 @@ proc ::tbs_hold::recover {block margin} {
     $removed [llength $candidates] $margin]
   return $removed
 }
+
+# Hold repair inserts one master, an sg13g2_dlygate4sd3_1 of about 0.25 ns
+# at the fast corner, also where a path is short by a few picoseconds. Each
+# hold cell that keeps the margin with a faster master is swapped to the
+# fastest one that does, which returns the surplus to the setup paths.
+proc ::tbs_hold::trim {block margin masters} {
+  set swapped [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set current [[$inst getMaster] getName]
+    set position [lsearch -exact $masters $current]
+    if {$position <= 0} continue
+    incr count
+    set output [pin $inst X]
+    set net [[sta::sta_to_db_pin $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set slack [get_property $output slack_min]
+    if {![string is double -strict $slack] || $slack < $margin} continue
+    foreach candidate [lrange $masters 0 [expr {$position - 1}]] {
+      replace_cell [$inst getName] $candidate
+      set slack [get_property [pin $inst X] slack_min]
+      if {[string is double -strict $slack] && $slack >= $margin} {
+        dict incr swapped "$current>$candidate"
+        break
+      }
+      replace_cell [$inst getName] $current
+    }
+  }
+  set total 0
+  dict for {change number} $swapped {
+    utl::info FLW 969 [format "hold trim: %d cells %s" $number $change]
+    incr total $number
+  }
+  utl::info FLW 970 [format "hold trim: %d of %d hold cells swapped to a faster master, margin %.3f ns" \
+    $total $count $margin]
+  return $total
+}

@@ -297,8 +297,7 @@ tree-figures:
 # ---------------------------------------------------------------- clock-gate paths
 # The five worst enable paths of the clk gates (func mode, slow corner),
 # timed on the signed-off database as sign-off times it, then the worst-path
-# tables of that run with them, from the
-# Liberty named in flow/libs.mk, as the flow and sign-off do.
+# tables of that run with them and its five worst scan hops.
 PATHS_RUN     ?= $(SIGNOFF_OUT)
 PATHS_NAME    ?=
 PATHS_TABLE   ?= 1
@@ -315,7 +314,7 @@ gate-paths:
 	  $(LAYOUT_OPENROAD) scripts/gate_paths.tcl > $(PATHS_DIR)/gate_paths.log 2>&1; status=$$?; \
 	grep -E '^(GATE_PATHS|sg13g2_slgcp_1)' $(PATHS_DIR)/gate_paths.log; \
 	[ $$status -eq 0 ] || { tail -5 $(PATHS_DIR)/gate_paths.log; echo "gate-paths: see $(PATHS_DIR)/gate_paths.log"; exit 1; }
-	$(CHECKS_PYTHON) scripts/worst_paths.py $(PATHS_RUN) --gates $(PATHS_DIR)/gate_setup.rpt --table $(PATHS_TABLE) \
+	$(CHECKS_PYTHON) scripts/worst_paths.py $(PATHS_RUN) --gates $(PATHS_DIR)/gate_setup.rpt --scan-hops --table $(PATHS_TABLE) \
 	  $(if $(PATHS_NAME),--name "$(PATHS_NAME)") > $(PATHS_DIR)/worst_paths.rst
 	@cat $(PATHS_DIR)/worst_paths.rst
 

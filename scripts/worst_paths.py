@@ -296,9 +296,32 @@ def gate_limit(item):
     return ", ".join(parts)
 
 
+# ---------------------------------------------------------------- scan hops
+# Hold on a chain's hops, func and shift mode at the fast corner, from the
+# slack of every endpoint that sign-off wrote.
+def scan_hops(run):
+    slacks = {}
+    for mode in ("func", "shift"):
+        path = os.path.join(run, "timing", mode, FAST, "sta.tsv")
+        if not os.path.isfile(path):
+            raise ReportError(f"{path}: endpoint slacks missing")
+        with open(path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "slack" and fields[1] == "min" and fields[5].endswith("/SCD"):
+                    slacks.setdefault(fields[5], {})[mode] = (float(fields[4]), fields[6] if len(fields) > 6 else "")
+    if not slacks:
+        raise ReportError(f"{run}: no scan hop in the fast corner's endpoint slacks")
+    missing = [end for end, modes in slacks.items() if len(modes) != 2]
+    if missing:
+        raise ReportError(f"{run}: {missing[0]} is timed in one mode only")
+    ranked = sorted(slacks.items(), key=lambda item: min(value[0] for value in item[1].values()))
+    return [[bare(modes["shift"][1] or modes["func"][1]).rsplit("/", 1)[0], bare(end),
+             f"{modes['func'][0]:+.3f}", f"{modes['shift'][0]:+.3f}"] for end, modes in ranked[:COUNT]]
+
+
 # ---------------------------------------------------------------- tables
-def table(number, title, rows):
-    heads = ["Start point", "End point", "Slack (ns)", "Limited by"]
+def table(number, title, rows, heads=("Start point", "End point", "Slack (ns)", "Limited by")):
     widths = [max(len(head), *(len(row[column]) for row in rows)) for column, head in enumerate(heads)]
     rule = "  ".join("=" * width for width in widths)
     lines = [f".. table:: Table {number}. {title}", ""]
@@ -322,6 +345,7 @@ def main():
     parser.add_argument("--table", type=int, default=1, help="number of the first table")
     parser.add_argument("--name", default="", help="run name for the titles")
     parser.add_argument("--gates", help="report of the clock-gate enable paths, from scripts/gate_paths.tcl")
+    parser.add_argument("--scan-hops", action="store_true", help="add the five worst scan hops")
     options = parser.parse_args()
 
     output = []
@@ -346,6 +370,11 @@ def main():
         name = f" of {options.name}" if options.name else ""
         caption = f"Worst clock-gate enable paths{name} ({options.mode}, slow corner)"
         output.append(table(options.table + len(output), caption, rows(paths, gate_limit)))
+    if options.scan_hops:
+        name = f" of {options.name}" if options.name else ""
+        output.append(table(options.table + len(output), f"Worst scan hops{name} (hold, fast corner)",
+                            scan_hops(options.run),
+                            ("Start point", "End point", "Slack func (ns)", "Slack shift (ns)")))
     print("\n\n".join(output))
 
 
