@@ -70,6 +70,11 @@ handoff: $(HANDOFF_FLOW)
 	      *)              use="corner $$(basename $$view | cut -d_ -f2 | cut -d. -f1)" ;; \
 	    esac; \
 	    printf '%-16s %-12s %s\n' "$$view" "$$use" "$$(sha256sum $$view | cut -c1-64)"; \
+	  done; \
+	  for corner in slow typ fast; do \
+	    case $$corner in slow) lib=$(TBS_CELL_LIB_SLOW) ;; typ) lib=$(TBS_CELL_LIB_TYP) ;; fast) lib=$(TBS_CELL_LIB_FAST) ;; esac; \
+	    revision=$$(sed -n 's/.*\$$Revision: *\([0-9.]*\) *\$$.*/\1/p' $$lib | head -1); \
+	    printf '%-34s %-24s %s\n' "$$(basename $$lib)" "cells $$corner $$revision" "$$(sha256sum $$lib | cut -c1-64)"; \
 	  done; } > tbs_views.txt
 	@$(MAKE) --no-print-directory -C $(FLOW_ROOT) handoff-check HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	  || { rm -f $(HANDOFF_DIR)/tbs_views.txt; exit 1; }
@@ -118,8 +123,9 @@ handoff-check:
 # obstruction put on TopMetal2 in the abstract, the fast model replaced by
 # the slow one under the fast corner's name, the partial-load leakage left
 # out of the power figures and the typical cmd_clk row out of the clock
-# figures, an absolute path in the header of the index and no commit in
-# the header of the power figures. It must fail on each.
+# figures, an absolute path in the header of the index, a wrong digest of
+# the fast cell Liberty in the index and no commit in the header of the
+# power figures. It must fail on each.
 HANDOFF_BAD = $(HANDOFF_DIR)-bad
 
 handoff-bad:
@@ -139,7 +145,8 @@ handoff-bad:
 	@awk -F, -v OFS=, 'NR == 1 { sub(/ at commit [^ ]+/, "") } $$1 == "partial" { $$6 = "" } { print }' \
 	  $(HANDOFF_DIR)/tbs_power.csv > $(HANDOFF_BAD)/tbs_power.csv
 	@grep -v '^cmd_clk,typ,' $(HANDOFF_DIR)/tbs_clocks.csv > $(HANDOFF_BAD)/tbs_clocks.csv
-	@sed -e '1s| from | from $(FLOW_CHECKOUT)/|' $(HANDOFF_DIR)/tbs_views.txt > $(HANDOFF_BAD)/tbs_views.txt
+	@sed -e '1s| from | from $(FLOW_CHECKOUT)/|' -e '/ cells fast /s/[0-9a-f]\{64\}$$/0000000000000000000000000000000000000000000000000000000000000000/' \
+	  $(HANDOFF_DIR)/tbs_views.txt > $(HANDOFF_BAD)/tbs_views.txt
 	@tclsh $(FLOW_ROOT)/flow/handoff_check.tcl $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; status=$$?; \
 	grep -E '^(FAIL|CHECK)' $(HANDOFF_BAD).log; \
 	[ $$status -ne 0 ] \
@@ -151,5 +158,6 @@ handoff-bad:
 	  && grep -q '^FAIL tbs_power.csv: partial has no leakage_mw' $(HANDOFF_BAD).log \
 	  && grep -q '^FAIL tbs_clocks.csv: no row cmd_clk typ' $(HANDOFF_BAD).log \
 	  && grep -q '^FAIL tbs_views.txt: header holds the absolute path /' $(HANDOFF_BAD).log \
+	  && grep -q '^FAIL tbs_views.txt: fast cell Liberty digest differs' $(HANDOFF_BAD).log \
 	  && grep -q '^FAIL tbs_power.csv: header names no commit' $(HANDOFF_BAD).log \
 	  && echo "handoff-bad: the check failed on the spoiled copy, as it must"

@@ -572,14 +572,19 @@ if {"tbs_clocks.csv" in $present} {
 }
 
 # ---------------------------------------------------------------- index
-# One line a view with its SHA-256 digest.
+# One line a view with its SHA-256 digest, then the cell Liberty of each
+# corner that the views were written from, which must be the file that
+# flow/libs.mk names.
 if {"tbs_views.txt" in $present} {
   set name tbs_views.txt
   set good [check_header $name]
   set listed {}
+  set libraries [dict create]
   foreach line [lrange [split [read_text $name] \n] 1 end] {
     if {[string trim $line] eq ""} continue
-    if {[regexp {^(\S+)\s+.*\s([0-9a-f]{64})$} $line -> view digest]} {
+    if {[regexp {^(\S+)\s+cells\s+(\S+)\s+(\S+)\s+([0-9a-f]{64})$} $line -> file corner revision digest]} {
+      dict set libraries $corner [list $file $revision $digest]
+    } elseif {[regexp {^(\S+)\s+.*\s([0-9a-f]{64})$} $line -> view digest]} {
       lappend listed $view
     } else {
       fail $name "unparsed line: $line"
@@ -592,8 +597,28 @@ if {"tbs_views.txt" in $present} {
       set good 0
     }
   }
+  package require sha256
+  foreach corner $corners {
+    set key TBS_CELL_LIB_[string toupper $corner]
+    if {![info exists ::env($key)] || ![file readable $::env($key)]} {
+      fail $name "$key names no readable file"
+      set good 0
+    } elseif {![dict exists $libraries $corner]} {
+      fail $name "no $corner cell Liberty listed"
+      set good 0
+    } else {
+      lassign [dict get $libraries $corner] file revision digest
+      if {$file ne [file tail $::env($key)]} {
+        fail $name "$corner cell Liberty $file is not [file tail $::env($key)]"
+        set good 0
+      } elseif {$digest ne [::sha2::sha256 -hex -filename $::env($key)]} {
+        fail $name "$corner cell Liberty digest differs from $::env($key)"
+        set good 0
+      }
+    }
+  }
   if {$good} {
-    pass "$name lists [llength $listed] views"
+    pass "$name lists [llength $listed] views and the cell Liberty of [dict size $libraries] corners"
   }
 }
 
