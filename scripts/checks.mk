@@ -342,6 +342,52 @@ clock-latency:
 	  --tree-stage-names $(LATENCY_DIR)/tree_stage_names.txt --name "$(LATENCY_NAME)" > $(LATENCY_DIR)/latency.rst
 	@tail -1 $(LATENCY_DIR)/latency.log
 
+# ---------------------------------------------------------------- hold census
+# Hold cells of a routed database by the stage that placed them, path
+# class and master, the delay that they give against what their paths need
+# at the fast corner, and the clock sharing of the scan hops. The stage
+# databases are the base variant's, so cells in none of them came in with
+# the last fix. By default the census reads sign-off's database and fast
+# extraction in func mode (HOLD_MODE=shift times the scan shift mode).
+HOLD_RUN       ?= $(SIGNOFF_OUT)
+HOLD_ODB       ?= $(HOLD_RUN)/layout/final.odb
+HOLD_SPEF      ?= $(HOLD_RUN)/parasitics/fast_1p32V_m40C.spef
+HOLD_STAGES    ?= build/flow/results/ihp-sg13g2/tbs/$(FLOW_VARIANT)
+HOLD_TREE_ODB  ?= $(HOLD_STAGES)/4_cts.odb
+HOLD_ROUTE_ODB ?= $(HOLD_STAGES)/5_1_grt.odb $(HOLD_STAGES)/5_route.odb
+HOLD_FINAL_ODB ?= $(HOLD_STAGES)/6_final.odb
+HOLD_BAD_ODB   ?= $(HOLD_STAGES)/3_place.odb
+HOLD_TARGET_NS ?= 0.088
+HOLD_MODE      ?= func
+HOLD_DIR        = $(CHECKS_DIR)/hold
+HOLD_OPENROAD   = timeout 1800 openroad -no_init -threads 2 -exit
+
+HOLD_STAGE_ODBS = tree=$(HOLD_TREE_ODB) $(addprefix global_route=,$(HOLD_ROUTE_ODB)) final=$(HOLD_FINAL_ODB)
+HOLD_ENV        = HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(SDC) HOLD_LIBERTY="$(LAYOUT_FAST_LIB)" \
+                  HOLD_STAGE_ODBS="$(HOLD_STAGE_ODBS)" HOLD_TARGET_NS=$(HOLD_TARGET_NS) HOLD_MODE=$(HOLD_MODE)
+
+.PHONY: hold-census hold-census-bad
+hold-census:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/hold_cells.tsv $(HOLD_DIR)/hold_census.tsv $(HOLD_DIR)/scan_hops.tsv $(HOLD_DIR)/hold_census.txt
+	@start=$$(date +%s); \
+	$(HOLD_ENV) HOLD_ODB=$(HOLD_ODB) HOLD_OUT=$(HOLD_DIR)/hold_cells.tsv \
+	  $(HOLD_OPENROAD) scripts/hold_census.tcl > $(HOLD_DIR)/hold.log 2>&1; status=$$?; \
+	grep -E '^HOLD (FAIL|worst|cells total|class|stage|surplus|hops)' $(HOLD_DIR)/hold.log; \
+	echo "hold-census: $$(( $$(date +%s) - start )) s, status $$status, tables in $(HOLD_DIR)"; \
+	cells=$$(awk -F'\t' '$$1 == "total" && $$4 == "cells" { print $$5 }' $(HOLD_DIR)/hold_census.tsv 2>/dev/null); \
+	rows=$$(( $$(cat $(HOLD_DIR)/hold_cells.tsv 2>/dev/null | wc -l) - 1 )); \
+	if [ $$status -ne 0 ] || ! grep -q '^HOLD done' $(HOLD_DIR)/hold.log || [ ! -s $(HOLD_DIR)/hold_census.txt ] || \
+	   [ ! -s $(HOLD_DIR)/scan_hops.tsv ] || [ -z "$$cells" ] || [ "$$cells" != "$$rows" ]; then \
+	  echo "hold-census: incomplete, see $(HOLD_DIR)/hold.log"; exit 1; \
+	fi
+
+# The placed database holds no hold cell yet.
+hold-census-bad:
+	@mkdir -p $(CHECKS_DIR)/hold_bad
+	$(call run_bad_check,hold_bad,$(HOLD_ENV) HOLD_ODB=$(HOLD_BAD_ODB) HOLD_OUT=$(CHECKS_DIR)/hold_bad/hold_cells.tsv \
+	  $(HOLD_OPENROAD) scripts/hold_census.tcl,^HOLD FAIL: no hold cells in )
+
 # ---------------------------------------------------------------- GDS of two builds
 # Compares the GDS of two builds record by record, with the dates of the
 # library and structure headers left out, which is all that differs between
