@@ -108,11 +108,15 @@ set_input_delay  {*}$core_clock    -min 0.0                  [get_ports {scan_en
 # rst_n and cmd_rst_n are asserted asynchronously and released through the
 # reset synchronizers. They have no input delay, and their paths get a bound
 # of one core period instead of a recovery check against either clock.
+# The bound ends at the registers' reset pins, because without -to every
+# other pin on the reset nets becomes an endpoint too, such as the input of
+# an antenna diode that global routing adds.
 set crossing_bound 8.695
 set reset_ports [get_ports {rst_n cmd_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+set reset_pins  [all_registers -async_pins]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_pins
 # The synchronizers resolve the release, so the resets have no hold check.
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from $reset_ports -to $reset_pins
 
 # ---------------------------------------------------------------- command FIFO crossing
 # Synthesis merges the top bit of each Gray pointer with the binary count,

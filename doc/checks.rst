@@ -118,8 +118,8 @@ on its path. Any other cell on a clock path fails the check. The script prints t
 3.2 Scan shift
 --------------
 
-``scripts/scan_shift.py`` reads the chain record that ``flow/scan_stitch.tcl`` writes after global
-placement (``scan_chains.txt``, one line per register with its chain and name, in shift order) and
+``scripts/scan_shift.py`` reads the chain record that the tree stage writes when it orders the
+chains again (``scan_chains.txt``, one line per register with its chain and name, in shift order) and
 simulates the stitched netlist with ``scan_en`` and ``test_mode`` high, both clocks at 40 ns and
 both resets released. Chain 7 holds the ``cmd_clk`` registers. Each load shifts the longest
 chain plus 96 cycles into all eight ``scan_in`` pins at once. The first load is a random bit string

@@ -266,7 +266,7 @@ natural arrival of 0.8 to 1.0 ns, and twelve of them are port registers. The del
 own nets, about four a net, 0.2 mW for the eight nets, where 23 shared ``sg13g2_buf_8`` (9.3 uW
 each, and their wires) carried it in release 1.1. The rest of the budget is the trunk to the 20
 gates and the 32 registers, its buffers and about 2.3 pF of wire. In release 1.2 the
-always-running tree takes 0.820 mW at idle (section 6, Table 20), and its twelve port registers
+always-running tree takes 0.820 mW at idle (section 6, Table 21), and its twelve port registers
 keep the port-register skew to 0.129 ns.
 
 The spread of ``clk`` over all its sinks, registers and macro clock pins, is held to 0.5 ns at
@@ -293,12 +293,26 @@ and chains 0 to 6 the ``clk`` flops (about 720 each). In shift mode both clocks 
 ``scan_en`` opens every clock gate, and ``test_mode`` routes ``rst_n`` and ``cmd_rst_n`` past their
 synchronizers. No chain ends on the first stage of a synchronizer.
 
+The tree stage orders the chains again once the tree is balanced and before its hold repair, so
+that no hold cell is placed for the first order. Both orders run as a serpentine over 50 um
+columns, north-going in even columns, and keep the chains' ports and lengths. Within a column the
+registers are taken by the driver of their leaf clock net, and the groups are ordered by the scan
+wire that each hop adds to the launching register's net plus a penalty for a hop whose hold skew
+exceeds 0.05 ns. The skew is the capture clock's late arrival less the launch clock's early one at
+the fast corner, less the pessimism of their common clock path, as the hold check reads it. With
+the 5% derates on about 1.5 ns of insertion delay at the fast corner, two registers that share
+only the root are about 0.15 ns apart even at equal mean arrival, while registers on one leaf net
+are not. A scan hop keeps about +0.10 ns of hold slack with its capture 0.075 ns late
+(runs/route-10.rst, Table 6), so 0.05 ns leaves room for the later stages. The chain report
+``scan_chains.txt`` is written by the tree stage.
+
 3. Timing budgets
 =================
 
-The figures in this section are read from the slow Liberty files of the kit
-(``sg13g2_stdcell_slow_1p08V_125C``, ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C`` and
-``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C``). Macro arcs are taken at a clock slew of
+The figures in this section were read from the slow Liberty files of the kit
+(``sg13g2_stdcell_slow_1p08V_125C`` of revision 0.1.4, ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C``
+and ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C``). The flow's cell revision 0.1.3 differs from
+them by at most 4.2 ps in any delay of the cells used (section 3.7). Macro arcs are taken at a clock slew of
 0.107 ns, a data slew of 0.107 ns and a load of 10 fF. Flop arcs are taken at a clock slew of
 0.15 ns and a data slew of 0.08 ns, and gate delays at an input slew of 0.15 ns and 6 fF. The
 usable ``clk`` cycle is 8.695 - 0.261 = 8.434 ns.
@@ -489,6 +503,43 @@ clock-gate enables +0.655 ns and hold +0.100 ns at the fast corner, with 2,592 h
 still needed a margin 0.06 to 0.08 ns above the target, and met it at 0.18 ns with 2,166 hold
 cells (runs/eco-2.rst).
 
+3.7 Cell library
+----------------
+
+Synthesis, every flow stage, the own checks that time or power cells, sign-off and the hand-off
+views read one standard-cell Liberty revision at each corner: the copy in the flow platform,
+revision 0.1.3 (``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{slow_1p08V_125C,
+typ_1p20V_25C,fast_1p32V_m40C}.lib``). Sign-off reads these files at the default corners that the
+limits fix, and a block is handed off with the library that it was signed off on, so the flow
+follows sign-off rather than sign-off following the flow. ``flow/libs.mk`` names the files once,
+with the kit's SRAM views, and the configuration, the checks and the hand-off read them from
+there. The kit's own copy is revision 0.1.4. Table 10 compares the two on the 48 cell types of
+release 1.2's netlist (``make liberty-compare``).
+
+.. table:: Table 10. Cell Liberty 0.1.4 (kit) against 0.1.3 (flow platform), cells of the design
+
+   ==========================================  ===================  ===================  ===================
+   Item                                        slow                 typ                  fast
+   ==========================================  ===================  ===================  ===================
+   cell types differing in any table           7                    6                    6
+   delay tables differing (of 314)             68, at most 4.2 ps   68, at most 3.8 ps   68, at most 1.4 ps
+   transition tables differing (of 314)        68, at most 15 ps    68, at most 3.1 ps   68, at most 6.6 ps
+   setup and hold constraint tables (of 44)    none differ          none differ          none differ
+   internal power tables differing (of 416)    72                   68                   68
+   area, leakage values differing              0, 5                 0, 4                 0, 4
+   pin capacitance range, 0.1.3                one value            one value            one value
+   pin capacitance range, 0.1.4 (228 of 230)   77% to 165%          78% to 158%          79% to 155%
+   ==========================================  ===================  ===================  ===================
+
+The tables of the two revisions are nearly equal. What sets them apart is that 0.1.4 gives each
+input pin a capacitance range, which the timer reads as the largest load for setup and the
+smallest for hold, while 0.1.3 gives one value. On the same database 0.1.4 therefore reads setup
+and gate enables slower (0.06 to 0.08 ns on the branch-gate enables) and hold faster. Route 10
+measured again with 0.1.3 moves by less than 0.01 ns in every routed figure that the flow and the
+own checks take, and the Clock group by 0.008 to 0.116 mW (runs/hold-1.rst, section 1). A chip
+that times the block's views next to cells of revision 0.1.4 must allow for that difference at
+the block's boundary.
+
 4. Memories
 ===========
 
@@ -496,9 +547,9 @@ cells (runs/eco-2.rst).
 --------------
 
 Bank *b* of each kind is the macro pair 2\ *b* and 2\ *b*\ +1, and the banks alternate by frame.
-Table 10 gives the map.
+Table 11 gives the map.
 
-.. table:: Table 10. Memory map
+.. table:: Table 11. Memory map
 
    =====================  ===============================  ===================================================
    Instance               Macro                            Use
@@ -517,9 +568,9 @@ A histogram macro holds 384 of its 512 words in use (six beams of 64 words). An 
 4.2 Macros
 ----------
 
-The macro data in Table 11 is read from the kit's LEF and slow Liberty files.
+The macro data in Table 12 is read from the kit's LEF and slow Liberty files.
 
-.. table:: Table 11. Macros
+.. table:: Table 12. Macros
 
    ==================================  ================  ============  ==========  ========
    Macro                               Size (um)         Area (um2)    Clock to    Count
@@ -551,14 +602,14 @@ closed bank is cleared one cycle behind the search reads.
 -------------
 
 Utilization is the instance area over the core area without the 200 x 200 um keep-out. The
-standard-cell area is estimated in Table 12 from about 31,000 logic cells with areas from the slow
+standard-cell area is estimated in Table 13 from about 31,000 logic cells with areas from the slow
 Liberty, using a typical datapath mix for the combinational cells, plus allowances for the tie,
 hold and repair cells that the cell count leaves out. The mix is about one third
 two-input NAND, NOR and inverters (5.4 to 7.3 um2), one quarter AOI and OAI gates (9.1 to
 10.9 um2), one sixth XOR and XNOR (14.5 um2), and the rest multiplexers, AND and OR gates and
 buffers (9.1 to 38.1 um2), which averages 11.0 um2.
 
-.. table:: Table 12. Standard-cell area estimate
+.. table:: Table 13. Standard-cell area estimate
 
    ===========================  =======  ==========================  ===========  ==========
    Group                        Cells    Cell                        Each (um2)   Area (um2)
@@ -579,7 +630,7 @@ With the macros the instances cover 1,203,010 + 692,266 = 1,895,276 um2. At 52% 
 2,460 um, and the first core was 2,460 x 1,540 um (1.60:1), 3,748,400 um2 without the keep-out. On
 this estimate its utilization is 50.6%. It reaches 52% at 746,158 um2 of standard cells, which is
 24.1 um2 for each planned logic cell. The routed cells came out larger, so the outline was
-re-derived from their measured area at RTL freeze (section 8, Table 23). The laid-out core is that
+re-derived from their measured area at RTL freeze (section 8, Table 24). The laid-out core is that
 outline on the site and row grid, 2,540.16 x 1,587.60 um (5,292 sites of 0.48 um by 420 rows of
 3.78 um, aspect 1.600), in a die of 2,560.32 x 1,610.28 um. On it the instances of route 4 give
 52.0% without the keep-out. Sections 5.2 to 5.4 describe this core.
@@ -587,10 +638,10 @@ outline on the site and row grid, 2,540.16 x 1,587.60 um (5,292 sites of 0.48 um
 5.2 Regions
 -----------
 
-Table 13 gives the placement on the core at freeze, with x from the west core edge. Both macro
+Table 14 gives the placement on the core at freeze, with x from the west core edge. Both macro
 columns are stacked from the north edge down.
 
-.. table:: Table 13. Floorplan regions
+.. table:: Table 14. Floorplan regions
 
    =================  ====================  ===================================================
    Region             x (um)                Contents
@@ -623,12 +674,12 @@ rounded to the 0.48 um site grid, and the widths check as follows.
   to 2,264.64. The keep-out starts at x = 2,340.16, 75.52 um clear of the halo.
 * Width: 240.16 + 20 + 685.49 + 20 + 474.51 + 20 + 784.48 + 20 + 275.52 = 2,540.16 um.
 
-Table 14 checks the column heights against the core height of 1,587.60 um. The back-to-back macros
+Table 15 checks the column heights against the core height of 1,587.60 um. The back-to-back macros
 1 and 2 of each column are two halos (40 um) apart, because their abutting back edges broke the
 kit's Metal2 spacing rule (M2.b) along the seam. In height, only the south end of each column
 takes a halo.
 
-.. table:: Table 14. Column height check (um)
+.. table:: Table 15. Column height check (um)
 
    =========================  =============  =============
    Item                       Histogram      Event
@@ -642,10 +693,10 @@ takes a halo.
    left for the south band    408.52         522.24
    =========================  =============  =============
 
-Table 15 gives the lower-left corner of each placed macro, from the floorplan log less the core
+Table 16 gives the lower-left corner of each placed macro, from the floorplan log less the core
 origin (10.08, 11.34 um).
 
-.. table:: Table 15. Macro placement
+.. table:: Table 16. Macro placement
 
    ========  ==================  ===========  ==========  ===========  ==============
    Macro     Instance            x (um)       y (um)      Orient.      Pins face
@@ -667,12 +718,12 @@ Each channel is 120 um, about 31 rows of 3.78 um, and holds its bank's read-modi
 or record writer, the capture registers of both macros and the hold-repair cells of their inputs.
 The width is two capture zones of 60 um, one for the macro on each side. The search unit takes
 either histogram bank through one register stage at the channel mouths on the centre column. The
-event channels open west to the event writer and east to the replay unit. Table 16 compares the
+event channels open west to the event writer and east to the replay unit. Table 17 compares the
 planned cells of each region with its area, at 19.9 um2 a logic cell, 63.50 um2 a capture flop and
 16.33 um2 a delay cell. The strips and the centre column are taken over the full core height, the
 east strip below the keep-out, and the south band below the halos of the two columns.
 
-.. table:: Table 16. Region fill estimate
+.. table:: Table 17. Region fill estimate
 
    ======================  ============  ================================  ===========  ========
    Region                  Area (um2)    Cells                             Cells (um2)  Fill
@@ -691,11 +742,11 @@ two-port macro's 120 functional pins and the tie cells of its 224 unused pins.
 5.4 Pins
 --------
 
-Pins follow the data flow, as Table 17 gives, with positions from the core's south-west corner.
+Pins follow the data flow, as Table 18 gives, with positions from the core's south-west corner.
 Pins on the west and east edges are on Metal3 and those on the south edge on Metal2. The lane,
 downlink and command groups keep their port order within their spans.
 
-.. table:: Table 17. Pin sides
+.. table:: Table 18. Pin sides
 
    =====  ================================================  ====  =========  ======================
    Edge   Ports                                             Pins  Edge (um)  Span (um)
@@ -718,9 +769,9 @@ the scan pins on either side and the command ports below the event column.
 5.5 Layers and power grid
 -------------------------
 
-Table 18 gives the use of each layer.
+Table 19 gives the use of each layer.
 
-.. table:: Table 18. Layers
+.. table:: Table 19. Layers
 
    ==============  ===========  ========================================================
    Layer           Direction    Use
@@ -743,10 +794,10 @@ apply, because nothing is drawn on TopMetal2. Static IR drop must stay within 2%
 6. Power
 ========
 
-Table 19 gives the power targets and the plan's own budgets. All ratios are of standard-cell power
+Table 20 gives the power targets and the plan's own budgets. All ratios are of standard-cell power
 and are measured in the same run.
 
-.. table:: Table 19. Power targets
+.. table:: Table 20. Power targets
 
    ===================================================  ==============  ==========
    Target                                               Specification   Plan
@@ -774,13 +825,13 @@ testbench runs, first after placement and then on the routed design with extract
 where the power script (``scripts/power``) runs all three workloads in one run. Full load is the
 sustained workload.
 
-Table 20 gives the clock network as built, from the routed database of release 1.2 at the typical
+Table 21 gives the clock network as built, from the routed database of release 1.2 at the typical
 corner with the activity of the three runs (runs/release-1.2.rst; the database is route 10's,
 runs/route-10.rst), beside route 8, the database of release 1.1. The tree that always runs is the root's buffers, the trunk to the 20 gates on it,
 and the balancing stages on the nets of its 32 registers, 99 cells in all. The tree builder adds
 no delay buffer.
 
-.. table:: Table 20. Clock power as built (mW)
+.. table:: Table 21. Clock power as built (mW)
 
    ==================================  =====  =======  ======  =================
    Part                                Idle   Partial  Full    Release 1.1, full
@@ -803,10 +854,10 @@ tree is within its budget of 1.09 mW (section 2.4).
 The specification and a SystemVerilog transaction model come before the RTL. The testbench is
 written from the specification, apart from the RTL, and compares flags, bands and packets with the
 model bit for bit. The model derives the merge order from the
-accept cycles that it sees at the ports, so the comparison holds in overflowing frames too. Table 21
+accept cycles that it sees at the ports, so the comparison holds in overflowing frames too. Table 22
 lists the bench runs.
 
-.. table:: Table 21. Bench runs
+.. table:: Table 22. Bench runs
 
    ===============  ==========================================================================
    Run              Content
@@ -839,9 +890,9 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for th
 ``tbs``. It covers the bench on RTL and netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at the slow and fast corners, the layout, power, IR drop, DRC and LVS. The
 block is one flat level, and its timing is already flat. The project's own scripts cover the rest,
-as Table 22 lists.
+as Table 23 lists.
 
-.. table:: Table 22. Project checks
+.. table:: Table 23. Project checks
 
    ================================  ===================================================  ==================
    Check                             Holds                                                Runs in
@@ -869,13 +920,13 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 The RTL is frozen at commit ``163c2ad`` (``FIFO_DEPTH`` 12), the last change to ``rtl/`` and the
 design list. Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Table 23 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
+Table 24 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
 utilization at an aspect ratio of 1.6 gives for them. The instance area is divided by 0.52, the
 keep-out is added, and the core is 1.6 times as wide as it is high. The die adds the same margins
 as the first floorplan, 10.08 um on the west and east edges and 11.34 um on the south and north
 edges.
 
-.. table:: Table 23. Outline at RTL freeze
+.. table:: Table 24. Outline at RTL freeze
 
    ========================================  ===================  ===================
    Item                                      First floorplan      At freeze

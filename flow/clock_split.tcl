@@ -145,7 +145,25 @@ proc ::tbs_clock::split_span {block limit prefix} {
       set sinks [sinks $net]
       if {[llength $sinks] < 2 || ![is_leaf $sinks]} continue
       lassign [span $sinks] length axis
-      if {$length <= $limit} continue
+      if {$length <= $limit} {
+        # A leaf buffer left far from a tight group of sinks: the tree of
+        # the library-only build drove two registers over 430 um, and
+        # their clock pins read 170 ps at the typical corner. The group
+        # gets a repeater of its own beside it.
+        lassign [where $driver] dx dy
+        set reach 0
+        foreach iterm $sinks {
+          lassign [where $iterm] sx sy
+          set reach [expr {max($reach, (abs($sx - $dx) + abs($sy - $dy)) / 1000.0)}]
+        }
+        if {$reach <= 1.5 * $limit} continue
+        utl::info FLW 975 [format "clock split: %s reaches %.0f um from its driver, %d sinks moved behind %s_span_%d" \
+          [$net getName] $reach [llength $sinks] $prefix $count]
+        buffer $net $sinks ${prefix}_span_$count
+        incr count
+        incr made
+        continue
+      }
       set sorted [lsort -command [list apply {{axis a b} {
         expr {[lindex [::tbs_clock::where $a] $axis] - [lindex [::tbs_clock::where $b] $axis]}
       }} $axis] $sinks]

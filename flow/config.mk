@@ -100,7 +100,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 300 -dont_use_dummy_load \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
                   -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay
-export HOLD_SLACK_MARGIN      = 0.08
+# The tree and global-route stages repair hold only where it fails: their
+# arrivals change with the balancing that follows, and on release 1.2 the
+# census found 548 of their 1,321 hold cells spare at sign-off
+# (runs/hold-1.rst). The last-fix stage repairs to the target.
+export HOLD_SLACK_MARGIN      = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
@@ -128,6 +132,18 @@ export TBS_BALANCE_PARASITICS = placement
 # delaying the latest sinks.
 export TBS_BALANCE_TRIM_ROUNDS = 6
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_balance.tcl
+
+# The scan chains are then ordered again on the balanced tree
+# (flow/scan_chains.tcl). Within each 50 um column the registers go by leaf
+# clock driver, and a hop whose hold skew at the fast corner, common path
+# pessimism removed, exceeds 0.05 ns costs as much as 100 um of scan wire,
+# and more as it grows. Groups split at 40 um gaps, five groups are weighed
+# at a time, and the local improvement moves registers up to 30 places.
+export TBS_SCAN_LATE_NS       = 0.05
+export TBS_SCAN_LATE_COST_UM  = 100
+export TBS_SCAN_GAP_UM        = 40
+export TBS_SCAN_WINDOW        = 5
+export TBS_SCAN_REACH         = 30
 
 # Long nets are buffered before timing repair, which leaves a net with one
 # load alone (an sg13g2_nand3_1 drove 363 um in release 1.0).

@@ -32,9 +32,9 @@ SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLO
 FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/tbs.sdc \
                    $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl tracks.tcl fastroute.tcl \
                      scan_replace.tcl macros.tcl pdn.tcl)
-PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl global_connect.tcl)
+PLACE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl scan_chains.tcl global_connect.tcl)
 CTS_INPUTS       = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk post_cts.tcl clock_split.tcl \
-                     clock_balance.tcl)
+                     clock_balance.tcl scan_chains.tcl)
 ROUTE_INPUTS     = $(addprefix $(FLOW_ROOT)/flow/,config.mk fastroute.tcl grt_balance.tcl clock_balance.tcl clock_rules.tcl \
                      clock_layers.tcl)
 FINAL_INPUTS     = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl upsize.tcl \

@@ -26,6 +26,12 @@ foreach clock_name {clk cmd_clk} {
 estimate_parasitics -placement
 source $::env(TBS_SDC)
 
+# The chains stitched after global placement are ordered again on the
+# balanced tree, before the hold repair below inserts cells for any order.
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_chains.tcl]
+::tbs_scan::restitch $block $::env(RESULTS_DIR)/scan_chains.txt
+estimate_parasitics -placement
+
 repair_design -max_wire_length $::env(TBS_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN) -verbose
 estimate_parasitics -placement
