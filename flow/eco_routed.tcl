@@ -9,6 +9,10 @@
 # adds nothing long: a buffer for far clock sinks, tried on route 4, put
 # later clocks on lane FIFO and macro pins than the repair could see and
 # broke setup by 0.367 ns and hold by 0.335 ns.
+#
+# The stage judges its result as sign-off reads it: each mode and corner of
+# sign-off in a session of its own on the extracted database. A second pass
+# repairs and routes again where that reading falls short of the targets.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -39,7 +43,23 @@ proc eco_report {label} {
   puts "ECO $label slew violations [sta::max_slew_violation_count]"
   puts "ECO $label capacitance violations [sta::max_capacitance_violation_count]"
 }
+
+# Worst setup at the slow corner, hold at the fast corner and clock-gate
+# enable setup at the slow corner, under the session's constraints.
+proc eco_figures {label} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      lappend gates [sta::find_pin "[$inst getName]/GATE"]
+    }
+  }
+  set ends [find_timing_paths -to $gates -path_delay max -scenes slow -group_path_count 1]
+  set gate [sta::time_sta_ui [[lindex $ends 0] slack]]
+  puts [format "ECO_FIGURES %-16s setup %7.3f  hold %7.3f  gate %7.3f" $label \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $gate]
+}
 eco_report before
+eco_figures before
 
 # ---------------------------------------------------------------- snapshot
 proc instance_state {block} {
@@ -63,17 +83,19 @@ proc net_pins {block} {
   return $pins
 }
 
-set insts_before [instance_state $block]
-set pins_before  [net_pins $block]
-
 # Clock routing rules come off for the incremental routes (GRT-0183) and
 # go back on the nets whose pins are unchanged.
 source [file join $::env(TBS_FLOW_DIR) clock_rules.tcl]
-set clock_rules [::tbs_rules::strip $block]
 source [file join $::env(TBS_FLOW_DIR) clock_layers.tcl]
 
-remove_fillers
-global_route -start_incremental
+proc eco_open_edits {block} {
+  set snapshot [dict create insts [instance_state $block] pins [net_pins $block]]
+  dict set snapshot rules [::tbs_rules::strip $block]
+  remove_fillers
+  global_route -start_incremental
+  return $snapshot
+}
+set snapshot [eco_open_edits $block]
 
 # ---------------------------------------------------------------- clock nets
 # Each clock net keeps Liberty's fanout limit of 8 (flow/clock_split.tcl,
@@ -101,7 +123,9 @@ source [file join $::env(TBS_FLOW_DIR) port_skew.tcl]
 
 # ---------------------------------------------------------------- hold recovery
 source [file join $::env(TBS_FLOW_DIR) hold_recover.tcl]
-::tbs_hold::recover $block [expr {$::env(TBS_ECO_HOLD_MARGIN) + $::env(TBS_HOLD_RECOVER_GUARD_NS)}]
+set recover_margin [expr {$::env(TBS_ECO_HOLD_MARGIN) + $::env(TBS_HOLD_RECOVER_GUARD_NS)}]
+::tbs_hold::recover $block $recover_margin
+::tbs_hold::trim $block $recover_margin {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ---------------------------------------------------------------- repair
 # With the weak buffers barred, repair_design took a delay cell as the
@@ -149,7 +173,10 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
 # Clock-gate enables are repaired to a margin of their own, given as extra
-# uncertainty at the gates' clock pins for this repair alone.
+# uncertainty at the gates' clock pins for the setup repair alone. The timer
+# carries a pin's uncertainty on to every register below the gate, without
+# the SDC's hold uncertainty, so it comes off before the hold repair, which
+# would otherwise repair those registers 0.05 ns short.
 set gate_clocks {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -159,91 +186,167 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -setup [expr {$::clk_setup + $::env(TBS_ECO_GATE_MARGIN)}] $gate_clocks
 utl::info FLW 967 "ECO: [llength $gate_clocks] clock-gate enables repaired to $::env(TBS_ECO_GATE_MARGIN) ns beyond the setup margin"
 repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -verbose
+unset_clock_uncertainty -setup $gate_clocks
 
+# The hold repair keeps the setup margin, which the gate margin no longer
+# stands in for below the gates.
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
-repair_timing -hold -hold_margin $::env(TBS_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -hold_margin $::env(TBS_ECO_HOLD_MARGIN) -verbose
+eco_figures repair
 
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
+# ---------------------------------------------------------------- route
+# Placement is made legal, the changed nets are routed again, and the
+# database is written and extracted afresh.
+proc eco_close_edits {block snapshot} {
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
 
-# ---------------------------------------------------------------- changed nets
-set touched [dict create]
-dict for {name state} [instance_state $block] {
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
+  set touched [dict create]
+  set insts_before [dict get $snapshot insts]
+  set pins_before  [dict get $snapshot pins]
+  dict for {name state} [instance_state $block] {
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+
+  # Off-grid macro and port pins carry diagonal patches that the router
+  # cannot read back (DRT-1010), so their nets are routed again too.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] 1
     }
   }
-}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
 
-# Off-grid macro and port pins carry diagonal patches that the router
-# cannot read back (DRT-1010), so their nets are routed again too.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] 1
-  }
-}
+  utl::info FLW 963 "ECO: [dict size $touched] nets touched, $rerouted wires removed"
 
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-utl::info FLW 963 "ECO: [dict size $touched] nets touched, $rerouted wires removed"
+  global_route -end_incremental
+  ::tbs_rules::restore $block [dict get $snapshot rules]
 
-global_route -end_incremental
-::tbs_rules::restore $block $clock_rules
-
-# ---------------------------------------------------------------- detailed route
-detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
-  -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
-# Each detailed route after diodes can break another net's ratio, so the
-# repair repeats. On route 5 one pass left _10226_ at 237 against 200.
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas]} break
   detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
     -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
+  # Each detailed route after diodes can break another net's ratio, so the
+  # repair repeats. On route 5 one pass left _10226_ at 237 against 200.
+  for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas]} break
+    detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
+      -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
+  }
+  check_antennas
+
+  filler_placement $::env(TBS_FILL_CELLS)
+  check_placement
+  global_connect
+  eco_figures routed
+
+  orfs_write_db $::env(TBS_ECO_DIR)/6_1_fill.odb
+
+  # The result, extracted afresh, against the same limits.
+  set after $::env(TBS_ECO_DIR)/6_1_eco_after.spef
+  set ::env(EXTRACT_ODB)  $::env(TBS_ECO_DIR)/6_1_fill.odb
+  set ::env(EXTRACT_SPEF) $after
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    [file join $::env(TBS_FLOW_DIR) extract.tcl] >@ stdout 2>@ stderr
+  set stem [file rootname $after]
+  read_spef -corner slow ${stem}_slow.spef
+  read_spef -corner fast ${stem}_fast.spef
+  eco_report after
+  eco_figures after
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-check_antennas
+eco_close_edits $block $snapshot
 
-filler_placement $::env(TBS_FILL_CELLS)
-check_placement
-global_connect
+# ---------------------------------------------------------------- sign-off reading
+# Each of sign-off's modes and corners in a session of its own
+# (flow/eco_reading.tcl) on the written database. Hold counts at the fast
+# corner in both modes, setup and the gate enables in func at the slow one.
+proc eco_signoff_reading {pass} {
+  set stem $::env(TBS_ECO_DIR)/6_1_eco_after
+  set readings [dict create]
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set ::env(TBS_READ_MODE)   $mode
+      set ::env(TBS_READ_CORNER) $corner
+      set ::env(TBS_READ_ODB)    $::env(TBS_ECO_DIR)/6_1_fill.odb
+      set ::env(TBS_READ_SPEF)   ${stem}_${corner}.spef
+      set ::env(TBS_READ_REPORT) $::env(TBS_ECO_DIR)/reading_${pass}_${mode}_${corner}.rpt
+      set output [exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 \
+        [file join $::env(TBS_FLOW_DIR) eco_reading.tcl] 2>@ stderr]
+      puts $output
+      if {![regexp -line {^ECO_READING\s+\S+\s+\S+\s+setup\s+(\S+)\s+hold\s+(\S+)\s+gate\s+(\S+)$} $output \
+            -> setup hold gate]} {
+        error "eco_routed: no reading of $mode at the $corner corner"
+      }
+      dict set readings $mode $corner [dict create setup $setup hold $hold gate $gate]
+    }
+  }
+  set result [dict create \
+    setup [dict get $readings func slow setup] \
+    hold  [expr {min([dict get $readings func fast hold], [dict get $readings shift fast hold])}] \
+    gate  [dict get $readings func slow gate]]
+  puts [format "ECO_SIGNOFF pass %d  setup %7.3f  hold %7.3f  gate %7.3f" $pass \
+    [dict get $result setup] [dict get $result hold] [dict get $result gate]]
+  return $result
+}
+set reading [eco_signoff_reading 1]
 
-orfs_write_db $::env(TBS_ECO_DIR)/6_1_fill.odb
+# ---------------------------------------------------------------- second pass
+# What the route took off is repaired on the extracted database and routed
+# again, once, where the reading falls short of the targets: hold at
+# TBS_ECO_HOLD_TARGET, setup at the setup margin and the gate enables at the
+# setup and gate margins together.
+set gate_target [expr {$::env(TBS_ECO_SETUP_MARGIN) + $::env(TBS_ECO_GATE_MARGIN)}]
+set setup_short [expr {[dict get $reading setup] < $::env(TBS_ECO_SETUP_MARGIN) \
+                       || [dict get $reading gate] < $gate_target}]
+set hold_short  [expr {[dict get $reading hold] < $::env(TBS_ECO_HOLD_TARGET)}]
+if {$setup_short || $hold_short} {
+  set snapshot [eco_open_edits $block]
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  if {$setup_short} {
+    set_clock_uncertainty -setup [expr {$::clk_setup + $::env(TBS_ECO_GATE_MARGIN)}] $gate_clocks
+    repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -verbose
+    unset_clock_uncertainty -setup $gate_clocks
+  }
+  unset_dont_use [get_lib_cells sg13g2_dlygate*]
+  repair_timing -hold -setup_margin $::env(TBS_ECO_SETUP_MARGIN) \
+    -hold_margin $::env(TBS_ECO_RETRY_HOLD_MARGIN) -verbose
+  eco_figures "repair, pass 2"
+  eco_close_edits $block $snapshot
+  set reading [eco_signoff_reading 2]
+}
 
-# ---------------------------------------------------------------- after
-# The result, extracted afresh, against the same limits.
-set after $::env(TBS_ECO_DIR)/6_1_eco_after.spef
-set ::env(EXTRACT_ODB)  $::env(TBS_ECO_DIR)/6_1_fill.odb
-set ::env(EXTRACT_SPEF) $after
-exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
-  [file join $::env(TBS_FLOW_DIR) extract.tcl] >@ stdout 2>@ stderr
-set stem [file rootname $after]
-read_spef -corner slow ${stem}_slow.spef
-read_spef -corner fast ${stem}_fast.spef
-eco_report after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[dict get $reading setup] < $::env(TBS_ECO_SETUP_MARGIN) || [dict get $reading gate] < $gate_target \
+    || [dict get $reading hold] < $::env(TBS_ECO_HOLD_TARGET)} {
+  utl::warn FLW 969 [format "ECO: sign-off's modes read setup %.3f, hold %.3f, gate enables %.3f ns, short of the targets" \
+    [dict get $reading setup] [dict get $reading hold] [dict get $reading gate]]
+}

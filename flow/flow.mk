@@ -107,9 +107,13 @@ final: route
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbs/$(ECO_VARIANT)
 ECO_INPUTS  = $(FLOW_ROOT)/constraints/tbs.sdc $(addprefix $(FLOW_ROOT)/flow/,config.mk eco_routed.tcl extract.tcl upsize.tcl clock_split.tcl port_skew.tcl \
-                clock_balance.tcl eco_balance.tcl clock_rules.tcl hold_recover.tcl clock_layers.tcl)
+                clock_balance.tcl eco_balance.tcl clock_rules.tcl hold_recover.tcl clock_layers.tcl eco_reading.tcl) $(FLOW_ROOT)/flow/libs.mk
+# The stage judges hold at sign-off's 0.088 ns and 0.005 ns of guard. Its
+# first repair adds the 0.025 ns that its own route took off in eco-2b, and
+# a second pass repairs to 0.10 ns what the reading finds short.
 ECO_ROUTED  = TBS_ECO_DIR=$(ECO_RESULTS) TBS_FLOW_DIR=$(FLOW_ROOT)/flow \
-              TBS_ECO_SETUP_MARGIN=0.30 TBS_ECO_HOLD_MARGIN=0.17 TBS_ECO_GATE_MARGIN=0.20 TBS_HOLD_RECOVER_GUARD_NS=0.05 TBS_PORT_SKEW_NS=0.35 TBS_ECO_BALANCE_STEP_NS=0.12 TBS_ECO_BALANCE_CUTS=40 \
+              TBS_ECO_SETUP_MARGIN=0.30 TBS_ECO_HOLD_MARGIN=0.12 TBS_ECO_GATE_MARGIN=0.20 TBS_HOLD_RECOVER_GUARD_NS=0.0 TBS_PORT_SKEW_NS=0.35 TBS_ECO_BALANCE_STEP_NS=0.12 TBS_ECO_BALANCE_CUTS=40 \
+              TBS_ECO_HOLD_TARGET=0.093 TBS_ECO_RETRY_HOLD_MARGIN=0.10 \
               TBS_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 ECO_STEPS   = rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
               $(ORFS) $(ECO_ROUTED) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco && \

@@ -102,10 +102,10 @@ proc ::tbs_hold::trim {block margin masters} {
   }
   set total 0
   dict for {change number} $swapped {
-    utl::info FLW 969 [format "hold trim: %d cells %s" $number $change]
+    utl::info FLW 976 [format "hold trim: %d cells %s" $number $change]
     incr total $number
   }
-  utl::info FLW 970 [format "hold trim: %d of %d hold cells swapped to a faster master, margin %.3f ns" \
+  utl::info FLW 977 [format "hold trim: %d of %d hold cells swapped to a faster master, margin %.3f ns" \
     $total $count $margin]
   return $total
 }
