@@ -473,13 +473,43 @@ level of the tree, the branch gates, the ungated registers and the latest path b
 ``make gate-paths`` times the five worst clock-gate enables of the signed-off database in the
 functional mode at the slow corner (``scripts/gate_paths.tcl``), loaded as sign-off loads it from
 its own ``layout/final.odb``, ``effective.sdc`` and extraction, and ``scripts/worst_paths.py
---gates`` adds their table to the worst-path tables. Sign-off reads the standard cells from the
-flow platform's Liberty (revision 0.1.3), whose tables differ from the kit's (0.1.4) by 0.08 ns on
-route 8's worst gate path, so this report reads the same file. On route 8 its worst path equals
-sign-off's (+0.097 ns).
+--gates`` adds their table to the worst-path tables, with ``--scan-hops`` the five worst scan hops
+in the func and shift modes at the fast corner, from sign-off's slack of every endpoint. Like
+every own check that times cells, the report reads the cell Liberty that flow/libs.mk names, the
+file that sign-off reads. On route 8 its worst path equals sign-off's (+0.097 ns).
 
-5.8 GDS of two builds
----------------------
+5.8 Hold census
+---------------
+
+``make hold-census`` (``scripts/hold_census.tcl``) counts the hold cells of a routed database, by
+default sign-off's ``layout/final.odb`` on its fast extraction in the func mode (``HOLD_MODE=shift``
+for the shift mode). A hold cell is an instance named ``hold*``, or of an ``sg13g2_dlygate*``
+master, that drives no clock net. Each cell is charged to the worst hold path through it and
+classed by that path (scan hop, register to register, macro input, ``ev_data``/``ev_valid``,
+``cmd_*``, ``scan_in``, other). Its stage is the first of the databases named in ``HOLD_STAGES``
+(tree, global route, final) that holds it on the same net, or the last fix if none does. The
+census gives count and area by class, stage and master, the delay that each class's cells give
+against what their paths need at ``HOLD_TARGET_NS`` (0.088 ns), the spare cells, and the scan hops
+by the clock cells that their registers share, with the five worst hops. The tables go to
+``build/checks/hold/``. The target fails on a missing input, on a run without its closing line, on
+a missing table, or when the tables' count differs from the per-cell file. ``make
+hold-census-bad`` runs it on the placed database, which holds no hold cell, and passes only if
+the census fails there.
+
+5.9 Cell library
+----------------
+
+``make liberty-compare`` (``scripts/liberty_compare.py``) compares the cell Liberty of
+flow/libs.mk with the kit's own revision at each corner, on the cells that a netlist uses: tables
+of delay, transition, constraint and internal power that differ and by how much, area, leakage
+and pin capacitance values, and the pin capacitance ranges. It fails when a cell of the netlist
+is missing from either file. The hand-off index ``tbs_views.txt`` lists each corner's cell Liberty
+with its revision and SHA-256 digest, and the hand-off check fails when a corner is missing or its
+digest differs from the file that flow/libs.mk names. ``make handoff-bad`` spoils the fast
+corner's digest and expects that failure.
+
+5.10 GDS of two builds
+----------------------
 
 Two builds of the same database give GDS files whose bytes differ in the dates of the library and
 structure headers, so their digests cannot show that the layouts are equal. ``make gds-compare

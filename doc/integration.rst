@@ -291,7 +291,14 @@ when it times the block flat. The functional SDC is the one that goes with the t
 -----------
 
 Each timing model is written in an OpenROAD session of its own, with that corner's Liberty files
-and SPEF alone, as Table 9 gives. With several corners loaded in one session, the model's arcs
+and SPEF alone, as Table 9 gives. The standard cells are the flow platform's Liberty files,
+revision 0.1.3 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which sign-off reads too, and the SRAM
+views are the kit's (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``). ``flow/libs.mk`` names
+them, and ``tbs_views.txt`` lists the cell file of each corner with its revision and SHA-256
+digest, which the hand-off check holds to the files that the flow read. The kit's own cell
+revision 0.1.4 gives each input pin a capacitance range where 0.1.3 gives one value, so a chip
+timed with 0.1.4 reads its own cells' setup slower and hold faster than this block was signed
+off with. With several corners loaded in one session, the model's arcs
 take the slow corner's delays, so the fast model would hide hold misses at the chip.
 
 .. table:: Table 9. Corners

@@ -536,7 +536,7 @@ input pin a capacitance range, which the timer reads as the largest load for set
 smallest for hold, while 0.1.3 gives one value. On the same database 0.1.4 therefore reads setup
 and gate enables slower (0.06 to 0.08 ns on the branch-gate enables) and hold faster. Route 10
 measured again with 0.1.3 moves by less than 0.01 ns in every routed figure that the flow and the
-own checks take, and the Clock group by 0.008 to 0.116 mW (runs/hold-1.rst, section 1). A chip
+own checks take, and the Clock group by 0.008 to 0.116 mW (runs/hold-1.rst, section 2). A chip
 that times the block's views next to cells of revision 0.1.4 must allow for that difference at
 the block's boundary.
 

@@ -24,6 +24,9 @@ release run of ``2e3d56a``, whose database is route 8's. Routes 9 and 10 build t
 the tree builder's delay buffers, route 11 is route 10's flow rebuilt at eight threads, and
 rel-1.2 is the release run of release 1.2, whose database is route 10's and route 11's.
 Eco-2a to eco-2c repeat only the last-fix stage of release 1.2 on sign-off's cell Liberty.
+Hold-1 is the new last fix of runs/hold-1.rst, section 8, on release 1.2's final-stage database,
+and route 12 the library-only build of release 1.3, whose sign-off failed on clock-pin slew and
+on the record of release 1.2.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -71,4 +74,6 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    eco-2a    sign-off   +0.345    --             0.0       +0.077     0         0    814,749     eco-2.rst
    eco-2b    sign-off   +0.342    --             0.0       +0.085     0         0    817,106     eco-2.rst
    eco-2c    sign-off   +0.326    --             0.0       +0.096     0         0    828,014     eco-2.rst
+   hold-1    sign-off   +0.330    --             0.0       +0.100     0         0    819,637     hold-1.rst
+   route-12  sign-off   +0.427    --             0.0       +0.082     0         0    817,904     hold-1.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================
