@@ -209,3 +209,61 @@ section "Release 1.2 plan") with the test or run each names.
    Q5  A clock routing rule would be stripped        The rule goes back on unchanged nets.         ``5_route.odb``: 999 of 3,857 clock nets with the rule,
        before the routes that count.                                                               ``6_final.odb``: 950 of 4,030 (release 1.2)
    ==  ============================================  ============================================  =======================================================
+
+Table 6 gives the findings of the review of release 1.2, with the run of the release 1.3 work that
+answers each. Release 1.3 is not yet made, so the results are those of route 13, its first
+candidate.
+
+.. table:: Table 6. Release 1.2 review
+
+   ==  ============================================  ========  ============================================  ========================  ======================
+   ID  Case                                          Severity  Fix                                           Run                       Result
+   ==  ============================================  ========  ============================================  ========================  ======================
+   V1  The flow mapped, repaired and wrote the       serious   One revision in flow/libs.mk, the one sign-   runs/hold-1.rst,          route 12: 1,709 hold
+       hand-off views with the kit's cell Liberty              off reads; the hand-off index names it and    sections 2 and 10         cells against 2,592 on
+       (0.1.4), sign-off timed with the platform's             its check holds the digest.                                             the library alone
+       (0.1.3).
+   V2  The last fix needed 0.063 to 0.084 ns         serious   Placed at a step: 0.025 ns in the route,      runs/hold-1.rst, section  own and sign-off
+       between its margin and sign-off's reading,              0.050 ns from the gate uncertainty carried    8; runs/route-13.rst,     figures equal to 0.001
+       and no run showed where.                                below the gates. The stage reads sign-off's   Table 2                   ns
+                                                               modes and repairs again.
+   V3  Scan chains were stitched blind to the clock  serious   The tree stage orders the chains again by     runs/route-13.rst,        303 late hops from
+       tree, and hops across gates captured 0.09 to            leaf clock driver within the 50 um columns.   Tables 1 and 4            1,551; 405 scan-hop
+       0.15 ns late.                                                                                                                   cells (target 150,
+                                                                                                                                       missed)
+   V4  1,358 hold cells were placed before the last  serious   Tree and global-route stages repair at zero   runs/route-13.rst, Table  461 before the last
+       fix on arrivals that the final tree no                  margin; recovery down to the repair margin.   3                         fix; 1,211 in all
+       longer has.                                                                                                                     (target 1,100, missed)
+   V5  Almost every hold cell was an                 medium    Surplus cells are swapped to the fastest      runs/route-13.rst,        277 swapped; hold
+       sg13g2_dlygate4sd3_1 of about 0.25 ns where             master that keeps the margin.                 section 3                 cells 18,627 um2
+       paths need far less.                                                                                                            against 42,326
+   V6  Sign-off counted two excepted endpoints more  minor     One antenna diode on a reset net, counted by  runs/hold-1.rst, section  14,918 on route 13,
+       than release 1.1.                                       both reset exceptions; the bounds end at the  9                         before and after
+                                                               reset pins.                                                             routing
+   ==  ============================================  ========  ============================================  ========================  ======================
+
+Table 7 gives the findings of the release 1.3 plan's own review (the Fecamp-TBS Design Review,
+section "Release 1.3 plan") with the run each names.
+
+.. table:: Table 7. Release 1.3 plan review
+
+   ==  ============================================  ========  ============================================  ========================  ======================
+   ID  Case                                          Severity  Fix                                           Run                       Result
+   ==  ============================================  ========  ============================================  ========================  ======================
+   S1  The baselines were measured on the other      serious   Route 10 measured again on 0.1.3, and a       runs/hold-1.rst,          total power 25.333 mW,
+       Liberty revision.                                       library-only build first.                     sections 2 and 10         setup +0.419, hold
+                                                                                                                                       +0.100 ns on 0.1.3
+   S2  Moving the event-port and macro clocks could  serious   Both classes keep their cells, and the        runs/route-13.rst, Table  206 port and 286
+       not remove their hold cells.                            budget is derived by class (plan, Table 10).  3                         macro-input cells
+   S3  A clock-ordered scan chain would give up the  serious   The column serpentine stays; groups by leaf   runs/route-13.rst,        tree-stage scan wire
+       column order's locality.                                driver within a column.                       section 6                 0.389 m against 0.393
+                                                                                                                                       m; routed half-
+                                                                                                                                       perimeter 8.6% above
+                                                                                                                                       release 1.2 (missed)
+   S4  A restitch after the tree stage would leave   serious   The restitch runs inside the tree stage       runs/route-13.rst, Table  237 tree-stage cells;
+       that stage's hold cells on the old order.               before its repair and writes the chain        1; check-scan             check-scan passes on
+                                                               report there.                                                           the new chains
+   S5  The last fix's own reading differed from      serious   Extra uncertainty off after the setup         runs/route-13.rst, Table  within 0.001 ns of
+       sign-off's by construction.                             repair; figures taken in sign-off's modes     2                         sign-off
+                                                               and corners.
+   ==  ============================================  ========  ============================================  ========================  ======================

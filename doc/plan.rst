@@ -266,7 +266,7 @@ natural arrival of 0.8 to 1.0 ns, and twelve of them are port registers. The del
 own nets, about four a net, 0.2 mW for the eight nets, where 23 shared ``sg13g2_buf_8`` (9.3 uW
 each, and their wires) carried it in release 1.1. The rest of the budget is the trunk to the 20
 gates and the 32 registers, its buffers and about 2.3 pF of wire. In release 1.2 the
-always-running tree takes 0.820 mW at idle (section 6, Table 21), and its twelve port registers
+always-running tree takes 0.820 mW at idle (section 6, Table 22), and its twelve port registers
 keep the port-register skew to 0.129 ns.
 
 The spread of ``clk`` over all its sinks, registers and macro clock pins, is held to 0.5 ns at
@@ -479,29 +479,51 @@ is defined in the Interface Specification, section 8.3.
 3.6 Repair margins
 ------------------
 
-The flow times the cells with the kit's Liberty (revision 0.1.4) and sign-off with the copy in the
-flow platform (revision 0.1.3). On the same database and parasitics the two differ by 0.06 to
-0.08 ns of setup on the branch-gate enables, in sign-off's favour, and the extractions agree
-(runs/latency-1.rst, section 7). Hold moved the other way on route 9, where sign-off read
-+0.082 ns against the flow's +0.114 ns. The last-fix stage therefore repairs setup to 0.30 ns,
-which sign-off read as +0.479 ns on route 9, and the clock-gate enables to a further 0.20 ns,
-given as extra uncertainty at the gates' clock pins for that repair alone, against the 0.5 ns
-that the enables must keep. It repairs hold to 0.17 ns, the target of +0.088 ns plus route 9's
-gap of 0.032 ns and the 0.05 ns that routing the repair took off the flow's own figure.
+The flow and sign-off read one cell Liberty (section 3.7), and the last-fix stage judges its
+result as sign-off does. After its last extraction it times each of sign-off's modes and corners
+in a session of its own (flow/eco_reading.tcl), and repairs and routes a second time where that
+reading gives less than 0.093 ns of hold (the target of +0.088 ns and 5 ps), 0.30 ns of setup or
+0.50 ns on a clock-gate enable. On release 1.2's final database that reading equalled sign-off's
+to 0.001 ns (runs/hold-1.rst, section 8), so the margins need to cover only what a pass's own
+route takes off. The first pass repairs hold to 0.12 ns, the reading's 0.093 ns and the 0.025 ns
+that the route of eco-2b took off, and the second to 0.10 ns, since it adds data-path cells only.
+Setup is repaired to 0.30 ns and the clock-gate enables to a further 0.20 ns, given as extra
+uncertainty at the gates' clock pins for the setup repair alone. That uncertainty comes off before
+the hold repair: the timer carries a pin's setup uncertainty on to every register below the gate
+without the SDC's 0.05 ns of hold uncertainty, which made release 1.2's hold repair and its report
+work 0.05 ns short.
 
-Hold cells placed on the tree stage's arrivals stay when the tree is balanced again. Before the
-setup repair the last-fix stage takes out each hold cell whose paths keep the hold margin and
-0.05 ns more without its delay. The input ports' hold delay has a cause of its own: input delays
-count from the reference register nearest the mean clock arrival, and an ``ev_data`` register
-clocked 0.16 ns after it at the fast corner needs that much delay on a path that has none
-(runs/latency-1.rst, section 8). The minimum input delay stays at 0.0 ns.
+The tree and global-route stages repair hold only where it fails, since the balancing after them
+moves their arrivals, and the final stage to 0.05 ns. Before its repair the last-fix stage takes
+out each hold cell whose paths keep the first pass's margin without it, and swaps the rest to the
+fastest master that keeps it (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``),
+because the repair inserts ``sg13g2_dlygate4sd3_1`` of about 0.25 ns also where a path is short by
+a few picoseconds. The input ports' hold delay has a cause of its own: input delays count from the
+reference register nearest the mean clock arrival, and the 5% derate on the insertion delay puts
+an ``ev_data`` register's capture about 0.14 ns after that reference at the fast corner
+(runs/hold-1.rst, section 6). The minimum input delay stays at 0.0 ns, and the macro inputs keep
+their cells too, since 0.32 ns of earlier macro clock at the fast corner would take about 0.78 ns
+at the slow one, beyond the spread budget.
 
-On release 1.2 sign-off read setup +0.419 ns in the functional mode at the slow corner, the
-clock-gate enables +0.655 ns and hold +0.100 ns at the fast corner, with 2,592 hold cells
-(runs/release-1.2.rst, Table 1). The hold margin is bought with 708 more hold cells than release
-1.1, most on scan hops. Timed with sign-off's Liberty revision after the release, the last fix
-still needed a margin 0.06 to 0.08 ns above the target, and met it at 0.18 ns with 2,166 hold
-cells (runs/eco-2.rst).
+Table 10 gives the budget of hold cells by class, with release 1.2's census and route 13's.
+
+.. table:: Table 10. Hold cells by class
+
+   ===================================  ======  ========================================================================  ========  ========
+   Class                                Budget  Basis                                                                     Route 10  Route 13
+   ===================================  ======  ========================================================================  ========  ========
+   ``ev_data``, ``cmd_*``, ``scan_in``  220     the 5% derate on the insertion delay at the ports, kept                   216       206
+   macro input                          336     macro hold times at the fast corner, kept (runs/latency-1.rst, Table 12)  302       286
+   scan hop                             150     hops between leaf gates of one column only                                1,624     405
+   register to register                 400     release 1.1 (runs/latency-1.rst, Table 12)                                449       314
+   total                                1,100                                                                             2,592     1,211
+   ===================================  ======  ========================================================================  ========  ========
+
+Route 13, the first build with these margins, meets the hold, setup and gate-enable targets
+(+0.100, +0.406 and +1.059 ns) but not the budget. Its last fix's first pass repairs on the
+extraction taken before the stage's own clock edits, whose new nets have no parasitics until they
+are routed, and 307 of its 387 scan-hop cells are spare on the routed database (runs/route-13.rst,
+section 4).
 
 3.7 Cell library
 ----------------
@@ -513,10 +535,10 @@ typ_1p20V_25C,fast_1p32V_m40C}.lib``). Sign-off reads these files at the default
 limits fix, and a block is handed off with the library that it was signed off on, so the flow
 follows sign-off rather than sign-off following the flow. ``flow/libs.mk`` names the files once,
 with the kit's SRAM views, and the configuration, the checks and the hand-off read them from
-there. The kit's own copy is revision 0.1.4. Table 10 compares the two on the 48 cell types of
+there. The kit's own copy is revision 0.1.4. Table 11 compares the two on the 48 cell types of
 release 1.2's netlist (``make liberty-compare``).
 
-.. table:: Table 10. Cell Liberty 0.1.4 (kit) against 0.1.3 (flow platform), cells of the design
+.. table:: Table 11. Cell Liberty 0.1.4 (kit) against 0.1.3 (flow platform), cells of the design
 
    ==========================================  ===================  ===================  ===================
    Item                                        slow                 typ                  fast
@@ -547,9 +569,9 @@ the block's boundary.
 --------------
 
 Bank *b* of each kind is the macro pair 2\ *b* and 2\ *b*\ +1, and the banks alternate by frame.
-Table 11 gives the map.
+Table 12 gives the map.
 
-.. table:: Table 11. Memory map
+.. table:: Table 12. Memory map
 
    =====================  ===============================  ===================================================
    Instance               Macro                            Use
@@ -568,9 +590,9 @@ A histogram macro holds 384 of its 512 words in use (six beams of 64 words). An 
 4.2 Macros
 ----------
 
-The macro data in Table 12 is read from the kit's LEF and slow Liberty files.
+The macro data in Table 13 is read from the kit's LEF and slow Liberty files.
 
-.. table:: Table 12. Macros
+.. table:: Table 13. Macros
 
    ==================================  ================  ============  ==========  ========
    Macro                               Size (um)         Area (um2)    Clock to    Count
@@ -602,14 +624,14 @@ closed bank is cleared one cycle behind the search reads.
 -------------
 
 Utilization is the instance area over the core area without the 200 x 200 um keep-out. The
-standard-cell area is estimated in Table 13 from about 31,000 logic cells with areas from the slow
+standard-cell area is estimated in Table 14 from about 31,000 logic cells with areas from the slow
 Liberty, using a typical datapath mix for the combinational cells, plus allowances for the tie,
 hold and repair cells that the cell count leaves out. The mix is about one third
 two-input NAND, NOR and inverters (5.4 to 7.3 um2), one quarter AOI and OAI gates (9.1 to
 10.9 um2), one sixth XOR and XNOR (14.5 um2), and the rest multiplexers, AND and OR gates and
 buffers (9.1 to 38.1 um2), which averages 11.0 um2.
 
-.. table:: Table 13. Standard-cell area estimate
+.. table:: Table 14. Standard-cell area estimate
 
    ===========================  =======  ==========================  ===========  ==========
    Group                        Cells    Cell                        Each (um2)   Area (um2)
@@ -630,7 +652,7 @@ With the macros the instances cover 1,203,010 + 692,266 = 1,895,276 um2. At 52% 
 2,460 um, and the first core was 2,460 x 1,540 um (1.60:1), 3,748,400 um2 without the keep-out. On
 this estimate its utilization is 50.6%. It reaches 52% at 746,158 um2 of standard cells, which is
 24.1 um2 for each planned logic cell. The routed cells came out larger, so the outline was
-re-derived from their measured area at RTL freeze (section 8, Table 24). The laid-out core is that
+re-derived from their measured area at RTL freeze (section 8, Table 25). The laid-out core is that
 outline on the site and row grid, 2,540.16 x 1,587.60 um (5,292 sites of 0.48 um by 420 rows of
 3.78 um, aspect 1.600), in a die of 2,560.32 x 1,610.28 um. On it the instances of route 4 give
 52.0% without the keep-out. Sections 5.2 to 5.4 describe this core.
@@ -638,10 +660,10 @@ outline on the site and row grid, 2,540.16 x 1,587.60 um (5,292 sites of 0.48 um
 5.2 Regions
 -----------
 
-Table 14 gives the placement on the core at freeze, with x from the west core edge. Both macro
+Table 15 gives the placement on the core at freeze, with x from the west core edge. Both macro
 columns are stacked from the north edge down.
 
-.. table:: Table 14. Floorplan regions
+.. table:: Table 15. Floorplan regions
 
    =================  ====================  ===================================================
    Region             x (um)                Contents
@@ -674,12 +696,12 @@ rounded to the 0.48 um site grid, and the widths check as follows.
   to 2,264.64. The keep-out starts at x = 2,340.16, 75.52 um clear of the halo.
 * Width: 240.16 + 20 + 685.49 + 20 + 474.51 + 20 + 784.48 + 20 + 275.52 = 2,540.16 um.
 
-Table 15 checks the column heights against the core height of 1,587.60 um. The back-to-back macros
+Table 16 checks the column heights against the core height of 1,587.60 um. The back-to-back macros
 1 and 2 of each column are two halos (40 um) apart, because their abutting back edges broke the
 kit's Metal2 spacing rule (M2.b) along the seam. In height, only the south end of each column
 takes a halo.
 
-.. table:: Table 15. Column height check (um)
+.. table:: Table 16. Column height check (um)
 
    =========================  =============  =============
    Item                       Histogram      Event
@@ -693,10 +715,10 @@ takes a halo.
    left for the south band    408.52         522.24
    =========================  =============  =============
 
-Table 16 gives the lower-left corner of each placed macro, from the floorplan log less the core
+Table 17 gives the lower-left corner of each placed macro, from the floorplan log less the core
 origin (10.08, 11.34 um).
 
-.. table:: Table 16. Macro placement
+.. table:: Table 17. Macro placement
 
    ========  ==================  ===========  ==========  ===========  ==============
    Macro     Instance            x (um)       y (um)      Orient.      Pins face
@@ -718,12 +740,12 @@ Each channel is 120 um, about 31 rows of 3.78 um, and holds its bank's read-modi
 or record writer, the capture registers of both macros and the hold-repair cells of their inputs.
 The width is two capture zones of 60 um, one for the macro on each side. The search unit takes
 either histogram bank through one register stage at the channel mouths on the centre column. The
-event channels open west to the event writer and east to the replay unit. Table 17 compares the
+event channels open west to the event writer and east to the replay unit. Table 18 compares the
 planned cells of each region with its area, at 19.9 um2 a logic cell, 63.50 um2 a capture flop and
 16.33 um2 a delay cell. The strips and the centre column are taken over the full core height, the
 east strip below the keep-out, and the south band below the halos of the two columns.
 
-.. table:: Table 17. Region fill estimate
+.. table:: Table 18. Region fill estimate
 
    ======================  ============  ================================  ===========  ========
    Region                  Area (um2)    Cells                             Cells (um2)  Fill
@@ -742,11 +764,11 @@ two-port macro's 120 functional pins and the tie cells of its 224 unused pins.
 5.4 Pins
 --------
 
-Pins follow the data flow, as Table 18 gives, with positions from the core's south-west corner.
+Pins follow the data flow, as Table 19 gives, with positions from the core's south-west corner.
 Pins on the west and east edges are on Metal3 and those on the south edge on Metal2. The lane,
 downlink and command groups keep their port order within their spans.
 
-.. table:: Table 18. Pin sides
+.. table:: Table 19. Pin sides
 
    =====  ================================================  ====  =========  ======================
    Edge   Ports                                             Pins  Edge (um)  Span (um)
@@ -769,9 +791,9 @@ the scan pins on either side and the command ports below the event column.
 5.5 Layers and power grid
 -------------------------
 
-Table 19 gives the use of each layer.
+Table 20 gives the use of each layer.
 
-.. table:: Table 19. Layers
+.. table:: Table 20. Layers
 
    ==============  ===========  ========================================================
    Layer           Direction    Use
@@ -794,10 +816,10 @@ apply, because nothing is drawn on TopMetal2. Static IR drop must stay within 2%
 6. Power
 ========
 
-Table 20 gives the power targets and the plan's own budgets. All ratios are of standard-cell power
+Table 21 gives the power targets and the plan's own budgets. All ratios are of standard-cell power
 and are measured in the same run.
 
-.. table:: Table 20. Power targets
+.. table:: Table 21. Power targets
 
    ===================================================  ==============  ==========
    Target                                               Specification   Plan
@@ -825,13 +847,13 @@ testbench runs, first after placement and then on the routed design with extract
 where the power script (``scripts/power``) runs all three workloads in one run. Full load is the
 sustained workload.
 
-Table 21 gives the clock network as built, from the routed database of release 1.2 at the typical
+Table 22 gives the clock network as built, from the routed database of release 1.2 at the typical
 corner with the activity of the three runs (runs/release-1.2.rst; the database is route 10's,
 runs/route-10.rst), beside route 8, the database of release 1.1. The tree that always runs is the root's buffers, the trunk to the 20 gates on it,
 and the balancing stages on the nets of its 32 registers, 99 cells in all. The tree builder adds
 no delay buffer.
 
-.. table:: Table 21. Clock power as built (mW)
+.. table:: Table 22. Clock power as built (mW)
 
    ==================================  =====  =======  ======  =================
    Part                                Idle   Partial  Full    Release 1.1, full
@@ -854,10 +876,10 @@ tree is within its budget of 1.09 mW (section 2.4).
 The specification and a SystemVerilog transaction model come before the RTL. The testbench is
 written from the specification, apart from the RTL, and compares flags, bands and packets with the
 model bit for bit. The model derives the merge order from the
-accept cycles that it sees at the ports, so the comparison holds in overflowing frames too. Table 22
+accept cycles that it sees at the ports, so the comparison holds in overflowing frames too. Table 23
 lists the bench runs.
 
-.. table:: Table 22. Bench runs
+.. table:: Table 23. Bench runs
 
    ===============  ==========================================================================
    Run              Content
@@ -890,9 +912,9 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for th
 ``tbs``. It covers the bench on RTL and netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at the slow and fast corners, the layout, power, IR drop, DRC and LVS. The
 block is one flat level, and its timing is already flat. The project's own scripts cover the rest,
-as Table 23 lists.
+as Table 24 lists.
 
-.. table:: Table 23. Project checks
+.. table:: Table 24. Project checks
 
    ================================  ===================================================  ==================
    Check                             Holds                                                Runs in
@@ -920,13 +942,13 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 The RTL is frozen at commit ``163c2ad`` (``FIFO_DEPTH`` 12), the last change to ``rtl/`` and the
 design list. Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Table 24 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
+Table 25 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
 utilization at an aspect ratio of 1.6 gives for them. The instance area is divided by 0.52, the
 keep-out is added, and the core is 1.6 times as wide as it is high. The die adds the same margins
 as the first floorplan, 10.08 um on the west and east edges and 11.34 um on the south and north
 edges.
 
-.. table:: Table 24. Outline at RTL freeze
+.. table:: Table 25. Outline at RTL freeze
 
    ========================================  ===================  ===================
    Item                                      First floorplan      At freeze

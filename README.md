@@ -15,6 +15,47 @@ slow corner. Because it is one level, sign-off's timing is already flat.
 *The released layout, registers coloured by unit (runs/release-1.2.rst). The clock tree is drawn in
 runs/release-1.2-clock.png.*
 
+## Work toward release 1.3
+
+Release 1.2 is the current release, and the targets table and the release sections below give
+its figures. The working checkout (from `1a2ccaa` on) prepares release 1.3, whose aim is one cell
+library from synthesis to sign-off and fewer hold cells, removed at their causes
+(runs/hold-1.rst). Synthesis, every flow stage, the own checks, sign-off and the hand-off views
+now read one standard-cell Liberty, the flow platform's revision 0.1.3 that sign-off reads
+(`flow/libs.mk`, doc/plan.rst section 3.7). The tree stage orders the scan chains again on the
+balanced tree, and the last fix takes out and trims surplus hold cells, repairs with sign-off's
+hold uncertainty, reads its own result in sign-off's modes and corners and repairs again where
+that reading is short (doc/plan.rst, sections 2.5 and 3.6). The reset bounds of the constraints
+end at the registers' reset pins.
+
+Route 13, the first candidate (flow `ada502f`, runs/route-13.rst), was signed off in the working
+checkout with 29 checks passing and `record` failing only on the figures that the work moved,
+which were then recorded again. The table gives it against release 1.2 and the targets of
+release 1.3.
+
+| Figure | Release 1.2 (on 0.1.3) | Route 13 | Target of release 1.3 |
+|---|---|---|---|
+| Setup, func, slow (ns) | +0.419 | +0.406 | >= +0.30 |
+| Hold, fast, both modes (ns) | +0.100 | +0.100 | >= +0.088 |
+| Worst clock-gate enable (ns) | +0.655 | +1.059 | >= +0.50 |
+| Last fix's own figures against sign-off (ns) | 0.20 setup, 0.05 hold apart | equal to 0.001 | within 0.02 |
+| Hold cells (on scan hops) | 2,592 (1,624) | 1,211 (405) | <= 1,100 (<= 150), missed |
+| Hold-cell area (um2) | 42,326 | 18,627 | |
+| Standard-cell area (um2) | 834,934 | 809,117 | < 823,489 |
+| Total power, full load, typical (mW) | 25.333 | 25.342 | < 25.333, missed |
+| Clock group, idle / partial / full (mW) | 0.911 / 2.263 / 9.027 | 0.905 / 2.215 / 9.155 | <= 1.2 idle, <= 10.0 full |
+| Latest `clk` register, slow (ns) | 3.131 | 3.071 | <= 3.3 |
+| Spread of `clk`, slow / typ / fast (ns) | 0.297 / 0.196 / 0.169 | 0.304 / 0.192 / 0.157 | <= 0.5 |
+| Clock-pin slew, typical (ps); port skew (ns) | 116; 0.129 | 127; 0.084 | <= 150; <= 0.5 |
+| Scan wire, nets into scan pins (m) | 0.3716 | 0.4036 | <= release 1.2, missed |
+| Excepted endpoints | 14,924 | 14,918 | |
+
+Open for release 1.3: the hold-cell and scan-hop budgets, total power and scan wire are missed on
+this first attempt, because the last fix's first pass repairs on an extraction that lacks the
+parasitics of its own clock edits, so 307 of its 387 scan-hop cells are spare once routed
+(runs/route-13.rst, section 4). The hand-off views, the kit's extra DRC decks and the release
+run from a clean clone have not been run on route 13.
+
 ## Release 1.2
 
 Release 1.2 is commit `9ab3876`. It lowers the clock latency of release 1.1 and gives the
@@ -148,21 +189,21 @@ views. `signoff/pending` is empty, and `tb/` equals its locked copy.
 
 Not checked or not met:
 
-- Release 1.2 carries 2,592 hold cells against release 1.1's 1,884 (1,624 of them on scan hops),
-  because the last fix repairs hold to 0.17 ns to cover the gap between the flow's cell Liberty
-  (revision 0.1.4 of the kit) and sign-off's (0.1.3, the flow platform's copy). After the release,
-  three last-fix runs on sign-off's Liberty (runs/eco-2.rst) gave 1,356, 1,500 and 2,166 hold
-  cells at margins of 0.14, 0.16 and 0.18 ns, and sign-off read hold +0.077, +0.085 and +0.096 ns:
-  only the last meets the target of +0.088 ns, with 426 cells fewer than the release and setup
-  +0.326 ns. That run is not part of the committed flow, and was not repeated or run through the
-  extra DRC decks.
+- Release 1.2 carries 2,592 hold cells against release 1.1's 1,884 (1,624 of them on scan hops).
+  Their causes are recorded in runs/hold-1.rst: the flow's cell Liberty (revision 0.1.4 of the
+  kit) read every short path faster than sign-off's (0.1.3), the clock gates' extra setup
+  uncertainty took the hold uncertainty off every register below them in the last fix's repair
+  (0.05 ns of the 0.075 ns gap that eco-2 found), and the scan order ignored the clock tree. The
+  working checkout's flow removes them (section "Work toward release 1.3"), and its first
+  candidate, route 13, still misses the hold-cell budget.
 - The `ev_data[152]` input path still carries two hold cells (1.21 ns) and keeps +0.526 ns of
   setup on the flow's Liberty; the input ports' hold delay counts from the mean clock arrival,
   and the locked minimum input delay of 0.0 ns stays (doc/plan.rst, section 3.6).
 - Sign-off counts 14,924 excepted endpoints and 46,175 timed endpoints on the release 1.2
-  database against 14,922 and 46,174 on release 1.1's, with the same exceptions. The early
-  sign-off run of `make ci` on the placed database counts 14,922 and 46,174, so the difference
-  comes in after placement; it was not traced further.
+  database against 14,922 and 46,174 on release 1.1's. The difference is one antenna diode that
+  global routing puts on a reset net, counted by both reset exceptions in the shift mode
+  (runs/hold-1.rst, section 9). The working checkout's constraints end the reset bounds at the
+  registers' reset pins, which gives 14,918 and 46,172 before and after routing.
 - The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
   them out (`signoff/tbs.toml`). They were run afterwards, deck by deck, on the GDS of each release
   (runs/release-1.0.rst, runs/release-1.1.rst section 6, runs/release-1.2.rst section 7). DRC
@@ -204,7 +245,9 @@ signed off), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its b
 | `make tree-figures TREE_ODB=...` | clock cells, spread, clock-pin slew and slack of a database at three corners |
 | `make clock-picture` | picture of the clock tree by part, with the branch and leaf gates marked |
 | `make clock-latency` | every `clk` sink's clock path by level and kind of stage, with the tables of the latency records |
-| `make gate-paths` | the five worst clock-gate enable paths of the signed-off database, timed as sign-off times them |
+| `make gate-paths` | the five worst clock-gate enable paths of the signed-off database, timed as sign-off times them, and the worst-path tables with the five worst scan hops |
+| `make hold-census`, `make hold-census-bad` | the hold cells of the signed-off database by stage, path class and master, with the delay they give against what their paths need and the scan hops' clock sharing; and the same on the placed database, which must fail |
+| `make liberty-compare` | the cell Liberty of `flow/libs.mk` against the kit's own revision, on the cells that the netlist uses |
 | `make gds-compare GDS_OTHER=...`, `make gds-compare-bad` | the last-fix GDS against another build's, record by record without the header dates; and the same on a spoiled copy, which must fail |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` is a local folder and is never
