@@ -126,8 +126,13 @@ the register-to-register cells. Every path with a hold cell keeps at least +0.10
 
 ``record`` failed on the cell area (809,117 against 834,934 um2 recorded) and the excepted
 endpoints (14,918 against 14,924), which the fixes moved. Every own check passed. The figures
-were then recorded with ``signoff run signoff/tbs.toml -D variant=base-eco --record``. The worst
-paths are in Tables 5 to 8 (``make gate-paths``).
+were then recorded with ``signoff run signoff/tbs.toml -D variant=base-eco -j 8 --record``, which
+gave::
+
+   SIGNOFF PASS tbs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the lock compared, and runs/signoff.csv now holds route 13's figures. The worst paths are
+in Tables 5 to 8 (``make gate-paths``).
 
 .. table:: Table 5. Worst setup paths of route 13 (func, slow corner)
 
@@ -187,7 +192,7 @@ Table 9 sets route 13 against the targets of release 1.3.
    =========================================  ================  =====================================================  =======
    Target of release 1.3                      Limit             Route 13                                               Met
    =========================================  ================  =====================================================  =======
-   sign-off                                   SIGNOFF PASS      29 passed, record failed (figures moved); re-recorded  pending
+   sign-off                                   SIGNOFF PASS      PASS after the figures were recorded again             yes
    setup, func, slow                          >= +0.30 ns       +0.406 ns                                              yes
    hold, fast, both modes                     >= +0.088 ns      +0.100 ns                                              yes
    worst clock-gate enable                    >= +0.50 ns       +1.059 ns                                              yes

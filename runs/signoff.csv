@@ -8,16 +8,16 @@ tbs,bench_partial_end_ns,89342.7
 tbs,bench_partial_start_ns,5930.7
 tbs,bench_workload_end_ns,107804
 tbs,bench_workload_start_ns,11174.4
-tbs,cell_area_um2,834934
+tbs,cell_area_um2,809117
 tbs,core_area_um2,4.03276e+06
 tbs,die_area_um2,4.12283e+06
-tbs,excepted_endpoints,14924
+tbs,excepted_endpoints,14918
 tbs,exceptions,9
-tbs,hold_slack_ns,0.099578
+tbs,hold_slack_ns,0.100292
 tbs,max_delays_ns,8.695
 tbs,period_ns,8.695
-tbs,power_mw,21.07
-tbs,setup_slack_ns,0.418743
-tbs,synth_cells,30118
-tbs,timed_endpoints,46175
-tbs,wire_length_um,2.4974e+06
+tbs,power_mw,21.0591
+tbs,setup_slack_ns,0.406373
+tbs,synth_cells,30116
+tbs,timed_endpoints,46172
+tbs,wire_length_um,2.4879e+06

@@ -29,9 +29,10 @@ that reading is short (doc/plan.rst, sections 2.5 and 3.6). The reset bounds of 
 end at the registers' reset pins.
 
 Route 13, the first candidate (flow `ada502f`, runs/route-13.rst), was signed off in the working
-checkout with 29 checks passing and `record` failing only on the figures that the work moved,
-which were then recorded again. The table gives it against release 1.2 and the targets of
-release 1.3.
+checkout: the first run failed `record` alone, on the figures that the work moved, and the run
+that recorded them again (`signoff run ... --record`, runs/signoff.csv) gave `SIGNOFF PASS tbs:
+29 passed` with the lock compared. Every own check passed. The table gives route 13 against
+release 1.2 and the targets of release 1.3.
 
 | Figure | Release 1.2 (on 0.1.3) | Route 13 | Target of release 1.3 |
 |---|---|---|---|
