@@ -211,7 +211,7 @@ Table 9 sets route 13 against the targets of release 1.3.
    scan wire (nets into SCD, half-perimeter)  <= release 1.2    0.4036 m against 0.3716 m                              no
    global-route overflow                      <= release 1.2    0                                                      yes
    own checks                                 pass              all six pass                                           yes
-   hand-off check, extra DRC decks            pass, clean       not run                                                open
+   hand-off check, extra DRC decks            pass, clean       hand-off check passed; decks not run                   open
    =========================================  ================  =====================================================  =======
 
 Three targets are missed on this first attempt. The hold cells miss by 111 and the scan hops by
@@ -221,5 +221,7 @@ and the balancing) and the other groups fell. The scan wire, taken as the half-p
 nets into scan pins, reads 8.6% above release 1.2's on the routed database, where the nets into
 scan pins are whole hops now that fewer hold cells cut them. At the tree stage the new order had
 less scan wire than the column order on the same placement (0.389 against 0.393 m), and route
-overflow stayed at zero. The hand-off views and the kit's extra DRC decks were not run on route
-13.
+overflow stayed at zero. ``make handoff`` wrote the views of route 13, whose index names the cell
+Liberty of revision 0.1.3 at each corner, and its check passed, and ``make handoff-bad`` failed on
+the spoiled copy as it must, the wrong fast-corner digest included. The kit's extra DRC decks were
+not run on route 13.

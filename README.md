@@ -54,8 +54,9 @@ release 1.2 and the targets of release 1.3.
 Open for release 1.3: the hold-cell and scan-hop budgets, total power and scan wire are missed on
 this first attempt, because the last fix's first pass repairs on an extraction that lacks the
 parasitics of its own clock edits, so 307 of its 387 scan-hop cells are spare once routed
-(runs/route-13.rst, section 4). The hand-off views, the kit's extra DRC decks and the release
-run from a clean clone have not been run on route 13.
+(runs/route-13.rst, section 4). `make handoff` and `make handoff-bad` passed on route 13's views
+in the working checkout. The kit's extra DRC decks and the release run from a clean clone have
+not been run on route 13.
 
 ## Release 1.2
 
