@@ -51,10 +51,12 @@ release 1.2 and the targets of release 1.3.
 | Scan wire, nets into scan pins (m) | 0.3716 | 0.4036 | <= release 1.2, missed |
 | Excepted endpoints | 14,924 | 14,918 | |
 
-Open for release 1.3: the hold-cell and scan-hop budgets, total power and scan wire are missed on
-this first attempt, because the last fix's first pass repairs on an extraction that lacks the
+Open for release 1.3: four targets are missed on this first attempt. The hold-cell and scan-hop
+budgets are missed because the last fix's first pass repairs on an extraction that lacks the
 parasitics of its own clock edits, so 307 of its 387 scan-hop cells are spare once routed
-(runs/route-13.rst, section 4). `make handoff` and `make handoff-bad` passed on route 13's views
+(runs/route-13.rst, section 4). Total power is 0.009 mW above release 1.2's, where the Clock
+group rose by 0.128 mW. The scan wire into scan pins reads 8.6% above release 1.2's once routed,
+although the new order had less than the old at the tree stage (runs/route-13.rst, section 6). `make handoff` and `make handoff-bad` passed on route 13's views
 in the working checkout. The kit's extra DRC decks and the release run from a clean clone have
 not been run on route 13.
 
