@@ -225,3 +225,14 @@ overflow stayed at zero. ``make handoff`` wrote the views of route 13, whose ind
 Liberty of revision 0.1.3 at each corner, and its check passed, and ``make handoff-bad`` failed on
 the spoiled copy as it must, the wrong fast-corner digest included. The kit's extra DRC decks were
 not run on route 13.
+
+7. Next attempt
+===============
+
+The second attempt keeps the fixes that route 13 shows working (one library, the restitch, the
+reading in sign-off's view and the second pass) and takes on the first pass's view of its own
+clock edits. The last fix will route and extract the balancing and port-skew edits before its
+hold repair, or give their new nets estimated parasitics, so that the repair sees the arrivals
+that the routed database has. It will also run the recovery once more on the extracted database
+after the second pass. The eight reach repeaters and the balancing below them are to be read
+against the Clock group's 0.128 mW rise before the total-power target is judged again.
