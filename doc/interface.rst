@@ -67,6 +67,9 @@ is legal when its beam field equals its lane number and its shot index is below 
 * Normal: ``ev_ready[i]`` is high in a cycle exactly when the lane FIFO holds fewer than
   ``FIFO_DEPTH`` events at the start of that cycle.
 
+A change of state at a frame open applies to events accepted from the second clock edge after the
+one at which the opening event leaves the merge.
+
 An event accepted at edge *t* is in the FIFO from cycle *t+1*, and can leave the merge at edge *t+1*
 at the earliest.
 
@@ -143,7 +146,8 @@ a frame the hold never binds.
 4.4 Window and binning
 ----------------------
 
-For an event of beam *b*, the offset is ``(time - start[b]) mod 2^21``. The event is in the window
+For an event of beam *b*, the offset is ``(time - start[b]) mod 2^21``, with ``start`` and ``shift``
+from the frame copy. The event is in the window
 when the offset is below ``256 << shift[b]``, and its bin is ``offset >> shift[b]``. Events outside
 the window are dropped without a count. Every event inside the window is binned and counted.
 
@@ -224,7 +228,9 @@ frame close reports and clears.
 
 Payload words outside a packet are dropped without a count, as are the words that follow either
 reset until the next header. A header that cuts a packet short and is itself in error counts two
-errors. An error decoded in the cycle of a frame close counts toward the next frame.
+errors. An error is counted in the cycle in which its header is decoded, and a header counts one
+error of its own however many of these faults it has. An error decoded in the cycle of a frame close
+counts toward the next frame.
 
 5.4 Ordering against events
 ---------------------------
@@ -232,7 +238,8 @@ errors. An error decoded in the cycle of a frame close counts toward the next fr
 Command words cross into the core clock through a four-word FIFO. Its pointer round trip takes
 more than four ``cmd_clk`` cycles, so ``cmd_ready`` can fall now and then during a long burst. The effect of a command is ordered
 by time against events accepted more than 32 core cycles before or after its last word was accepted
-at the command port. Within that window the order is free.
+at the command port. Within that window the order is free. Outside reset, ``cmd_ready`` is low for
+at most two ``cmd_clk`` cycles at a time.
 
 6. Threshold arithmetic
 =======================
