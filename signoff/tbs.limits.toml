@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000
+cells = 31000                      # the planned size; sign-off lets synthesis hold 1.5 times it
 
 [limits]
 ir_drop_pct = 2                    # static drop on each rail

@@ -153,7 +153,7 @@ Every figure below comes from the release 1.2 run unless the last column names a
 | Hold, every corner | slack >= 0 | +0.100 ns (fast corner) | sign-off (slack) |
 | Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
 | Band latency after the close | <= 450 cycles | 416 worst over all runs | sign-off (bench, goals) |
-| Logic cells (no buffers or ties) | about 31,000 (at most 62,000) | 28,120 in the flow's netlist | sign-off (size) |
+| Logic cells (no buffers or ties) | about 31,000, at most 46,500 (1.5 times) | 28,119 in the synthesized netlist | sign-off (size) |
 | Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
 | Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
 | Utilization without the keep-out | about 52% | 51.04% (834,934 um2 of cells) | `check-layout` |
