@@ -44,7 +44,7 @@ Port               Dir   Width  Clock      Function
 ``scan_out``       out   8      .          Scan chain outputs
 =================  ====  =====  =========  =================================================
 
-The parameter ``FIFO_DEPTH`` sets the depth of each lane FIFO. It is 12 and may be set from 4 to
+The parameter ``FIFO_DEPTH`` sets the depth of each lane FIFO. It is 8 and may be set from 4 to
 12. ``scan_en`` and ``test_mode`` must be low in functional operation.
 
 3. Event lanes and merge
@@ -62,13 +62,15 @@ is legal when its beam field equals its lane number and its shot index is below 
 ``ev_ready[i]`` is low while the core is in reset and until the post-reset clear has finished
 (section 9). After that, lane *i* is in one of two states.
 
-* Port discard: the lane is disabled both in the applied set and in the frame copy (section 5).
-  ``ev_ready[i]`` is high and every accepted event is discarded without being counted.
+* Port discard: the lane is disabled both in the applied set and in the frame copy (section 5),
+  and no APPLY waits for its mark to be passed (section 5.4). ``ev_ready[i]`` is high and every
+  accepted event is discarded without being counted.
 * Normal: ``ev_ready[i]`` is high in a cycle exactly when the lane FIFO holds fewer than
   ``FIFO_DEPTH`` events at the start of that cycle.
 
-A change of state at a frame open applies to events accepted from the second clock edge after the
-one at which the opening event leaves the merge.
+A change of state applies to events accepted from the second clock edge after the one at which it
+is caused: the edge at which a frame's opening event leaves the merge, or at which an APPLY's mark is
+placed or passed.
 
 An event accepted at edge *t* is in the FIFO from cycle *t+1*, and can leave the merge at edge *t+1*
 at the earliest.
@@ -76,23 +78,44 @@ at the earliest.
 3.3 Merge
 ---------
 
-In each cycle the merge may grant one lane, whose head event then leaves the merge at the end of
-that cycle. The candidates are the lanes whose FIFO is non-empty at the start of the cycle.
+The events are ordered at the ports before they are merged. Marks divide the events taken into the
+lane FIFOs into segments, in the order of acceptance. A mark is placed at a rising edge for one of
+two reasons:
 
-The reference shot ``ref`` is the shot index of the last legal event that left the merge. It is
-invalid after reset and after a close command or a frame timeout is applied (section 4). For a legal
-head the distance is ``d = (shot - ref) mod 200``, or ``d = shot`` while ``ref`` is invalid. The
-eligible heads are every illegal head and those legal heads whose distance equals the smallest
-distance among the legal heads. The merge grants the first eligible lane found by searching upward
-from the lane after the last granted one, modulo 6. After reset the last granted lane is 5, so lane 0
-is searched first.
+* A command mark, at the edge given in section 5.4 for an ordered command. It lies before every
+  event accepted at that edge.
+* A frame mark, at an edge that accepts a legal event whose shot index is lower than the port
+  reference. It lies before those events and after the other events accepted at that edge.
+
+The port reference is the highest shot index among the legal events accepted at the last edge that
+accepted one. It is invalid after reset and after the command mark of a CLOSE. Where both marks fall
+at one edge, the command mark comes first, and the frame mark is tested against the port reference
+as the command mark leaves it. Events discarded at a port (section 3.2) take no part.
+
+The merge works through the segments in order. In each cycle it may grant one lane, whose head event
+then leaves the merge at the end of that cycle. The candidates are the lanes whose head belongs to
+the current segment at the start of the cycle. The eligible heads are every illegal candidate and
+those legal candidates whose shot index equals the smallest among the legal candidates. The merge
+grants the first eligible lane found by searching upward from the lane after the last granted one,
+modulo 6. After reset the last granted lane is 5, so lane 0 is searched first.
+
+When no head belongs to the current segment and a mark follows it, the merge passes that mark in the
+same cycle, and the heads of the next segment are the candidates of that cycle. Only one mark is
+passed in a cycle. No mark is passed while a close is pending (section 4.1). Passing a frame mark
+makes the next legal event close the open frame (section 4.1), and passing a command mark gives the
+command its effect (section 5.4). The mark of a CLOSE leaves no candidate in its cycle.
 
 The eligibility rule keeps the events of one shot together when the next shot has already reached
-another lane. The front end must present the shots in order across lanes: once an event of shot
-*s+1* has been accepted on any lane, no event of shot *s* may follow on any lane.
+another lane. The front end must present the events of a frame in order of shot index across
+lanes: once an event of shot *s* of a frame has been accepted on any lane, no event of that frame
+with a lower shot index may follow on any lane. Every event of a frame must be accepted at an
+earlier edge than the first events of the next frame, and every legal event accepted at the edge of
+a frame's first events must have a shot index below the highest one of the frame before. A frame is
+told from the one before only in that case, or if a CLOSE or the frame timeout lies between them.
+Otherwise the two are one frame.
 
-The merge grants one event in every cycle in which a lane is non-empty, except in two cases: a close
-held by the close hold (section 4.3), and the cycle in which a pending close is applied.
+The merge grants one event in every cycle in which it has a candidate, except while a close is
+pending and when the granted head would close a frame during the close hold (section 4.3).
 
 3.4 Merge output
 ----------------
@@ -100,7 +123,7 @@ held by the close hold (section 4.3), and the cycle in which a pending close is 
 Each event leaving the merge is handled in this order:
 
 1. An illegal event is dropped and counted in ``merge_drops``.
-2. A legal event takes part in frame open and close (section 4) and then becomes ``ref``.
+2. A legal event takes part in frame open and close (section 4).
 3. A legal event whose lane is disabled in the frame copy of its own frame is dropped and counted in
    ``merge_drops``.
 4. The remaining events go to the window unit (section 4.4).
@@ -111,15 +134,16 @@ Each event leaving the merge is handled in this order:
 4.1 Open and close
 ------------------
 
-A frame closes at the first legal event leaving the merge whose shot index is lower than ``ref``.
+A frame closes at the first legal event that leaves the merge after a frame mark has been passed.
 That event opens the next frame and belongs to it. A legal event that leaves the merge while no
-frame is open opens a frame. Opening a frame copies the applied set into the frame copy, taking the
-applied set as it stood before any apply in the same cycle.
+frame is open opens a frame. Opening a frame copies the applied set into the frame copy.
 
-A close command or a frame timeout sets a pending close. A pending close is applied in the first
-cycle in which the close hold is inactive, and the merge grants nothing in that cycle. If a frame is
-open, it closes and no new frame opens. In every case ``ref`` becomes invalid, so the next legal
-event only opens a frame. A close with no frame open has no other effect.
+A CLOSE command sets a pending close in the cycle in which the merge passes its mark, and a frame
+timeout sets one as section 4.2 gives. The pending close is applied in the first cycle, from that
+one on, in which the close hold is inactive. From the cycle in which it is set through the one in
+which it is applied, the merge grants nothing and passes no further mark. If a frame is open, it
+closes and no new frame opens, so the next legal event that leaves the merge only opens a frame. A
+close with no frame open has no other effect.
 
 Frames are numbered from 0 after ``rst_n``, in an 8-bit count that wraps. Frame *k* uses histogram
 bank and event bank *k* mod 2.
@@ -211,8 +235,9 @@ Type   Name      Length  Fields
 5      CLOSE     0       sets a pending close (section 4.1)
 =====  ========  ======  ====================================================================
 
-A shift above 8 is stored as 8. A packet takes effect in one cycle once its last word has been
-decoded.
+A shift above 8 is stored as 8. WINDOW, THRESH and CONTROL packets write the staged set once their
+last word has been decoded. APPLY, CLOSE and the command errors are ordered against events
+(section 5.4).
 
 5.3 Command errors
 ------------------
@@ -228,18 +253,38 @@ frame close reports and clears.
 
 Payload words outside a packet are dropped without a count, as are the words that follow either
 reset until the next header. A header that cuts a packet short and is itself in error counts two
-errors. An error is counted in the cycle in which its header is decoded, and a header counts one
-error of its own however many of these faults it has. An error decoded in the cycle of a frame close
-counts toward the next frame.
+errors. A header counts one error of its own however many of these faults it has. Its errors are
+counted when the merge passes its command mark (section 5.4).
 
 5.4 Ordering against events
 ---------------------------
 
-Command words cross into the core clock through a four-word FIFO. Its pointer round trip takes
-more than four ``cmd_clk`` cycles, so ``cmd_ready`` can fall now and then during a long burst. The effect of a command is ordered
-by time against events accepted more than 32 core cycles before or after its last word was accepted
-at the command port. Within that window the order is free. Outside reset, ``cmd_ready`` is low for
-at most two ``cmd_clk`` cycles at a time.
+Command words cross into the core clock through a four-word FIFO. An APPLY, a CLOSE and a header that
+counts an error are ordered commands, and each places a command mark (section 3.3). The mark of a
+command is placed at the fifth or sixth rising edge of ``clk`` after the edge of ``cmd_clk`` at which
+its last word was accepted, where the header is the last word of a packet with an error. The
+command takes effect in the cycle in which the merge passes its mark: an APPLY copies the staged set,
+a CLOSE sets a pending close, and the errors are counted. An event granted in that cycle sees the
+effect. Every event accepted before the mark has then left the merge, and no later one has.
+
+The decoder waits, taking no word, in two cases. Four marks of ordered commands can be placed and
+not yet passed, so the decoder waits while the commands decoded and not yet passed would fill them.
+The last word of a WINDOW, THRESH or CONTROL packet waits while an APPLY ahead of it has not taken
+effect, so that the APPLY copies the staged set as it stood at the APPLY. A command accepted while
+the decoder waits is marked at the fifth or sixth edge after the wait ends, counted as if it had
+been accepted then.
+
+The effect of a command is therefore ordered by time against events accepted more than 32 core cycles
+before or after its last word was accepted at the command port, or after the end of a wait that held
+it. Within that window the order is free.
+
+When no earlier event waits in a lane and no close is pending, an ordered command has taken effect by
+the seventh rising edge of ``clk`` after its last word was accepted. Each earlier event still in a
+lane delays it by one cycle, up to ``6 x FIFO_DEPTH`` cycles, and each close ahead of its mark that the
+close hold holds, a frame start or a CLOSE, by up to 448 cycles. An ordered command ahead of it
+delays it as much as that command waits. While the decoder waits, the command FIFO fills and
+``cmd_ready`` falls. Outside reset and those waits, ``cmd_ready`` is low for at most two ``cmd_clk``
+cycles at a time.
 
 6. Threshold arithmetic
 =======================
@@ -309,8 +354,10 @@ Replay of a frame starts when all six beams of the frame have bands. It sends, i
 
 The first packet of a frame is sent within 450 cycles of the close when ``dl_ready`` is high. The
 count starts at the edge at which the closing event leaves the merge, or at which a pending close is
-applied, and ends at the edge that transfers the first packet. The merge rule of section 3.3 fixes
-that edge, so a reference model can count it from the port accepts. The plan gives about 415.
+applied, and ends at the edge that transfers the first packet. For a close by a frame mark or a
+timeout, the merge rule of section 3.3 fixes that edge, so a reference model can count it from the
+port accepts. For a CLOSE it follows the edge of the command's mark (section 5.4). The plan gives
+about 415.
 
 8.3 Replay cut
 --------------
@@ -318,9 +365,10 @@ that edge, so a reference model can count it from the port accepts. The plan giv
 Replay of frame *N* is cut when frame *N+1* closes, because the event bank of *N* then becomes the
 write bank. Band and event packets of *N* that have not reached the downlink output stage are
 dropped. ``cut`` is the number of stored records of *N* not yet handed to the output stage, where a
-record outside every band counts as handed over once it has been tested. If band packets were cut,
-``cut`` equals the stored count. Packets already in the output stage (the output register and the
-skid buffer) are always sent.
+record outside every band counts as handed over once it has been tested. When no beam of *N* has a
+band, no record is tested and every one counts as handed over when the replay starts. If band
+packets were cut, ``cut`` equals the stored count. Packets already in the output stage (the output
+register and the skid buffer) are always sent.
 
 The status packet of *N* is then placed in a two-entry status queue, which is sent ahead of the band
 packets of *N+1*. If the queue is full, the status of *N* is dropped and the receiver sees a gap in
@@ -335,13 +383,14 @@ low for at least four ``cmd_clk`` cycles (80 ns), which covers both synchronizer
 =============  ==================================================================================
 Reset          Effect
 =============  ==================================================================================
-``rst_n``      Clears every core register: lane FIFOs, merge, frames, counters, every
+``rst_n``      Clears every core register: lane FIFOs, marks, merge, frames, counters, every
                configuration copy, ``apply_count``, the downlink and the status queue. Resets both
                sides of the command FIFO through synchronized copies. After release both histogram
                banks are cleared in 384 cycles, and ``ev_ready`` rises only after that.
 ``cmd_rst_n``  Resets both sides of the command FIFO and the decoder's partial packet. Words in the
-               FIFO are lost. The configuration, ``apply_count``, ``cmd_errors``, a pending close and
-               all other core state are kept.
+               FIFO are lost, and an ordered command decoded in the last two cycles may be lost.
+               The configuration, ``apply_count``, ``cmd_errors``, command marks already placed, a
+               pending close and all other core state are kept.
 =============  ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. ``ev_ready`` and ``dl_valid`` are
@@ -362,13 +411,14 @@ cycles
 Read and write of one word in the same cycle    Resolved by forwarding; the macro value is not
                                                 used
 Search read against the clear of a word         The clear writes zero one cycle after the read
-A close while the hold is active                Held; the merge stalls until the hold ends
-A close command and a wrap in the same cycle    The command takes the slot; the wrap event then
-                                                only opens a frame
-A close command with no frame open              Only ``ref`` becomes invalid
+A close while the hold is active                Held; a closing head is not granted, and a
+                                                pending close stops the merge until it ends
+A command mark and a frame mark at one edge     The command mark comes first
+A close command with no frame open              Waits for the hold, then has no effect
 Replay still running at the next close          Cut as in section 8.3
 A header before the previous payload ends       The old packet is dropped and counted
-APPLY and frame open in the same cycle          The frame copy takes the old applied set
+An ordered command and events within 32 cycles  Order free, fixed by the edge of its mark
+Frames that meet in the lanes                   Kept apart by their frame marks
 A lane disabled or enabled mid-frame            Takes effect at the next frame open
 Full lane FIFO                                  ``ev_ready`` low; nothing is lost
 Full event buffer                               Binned and counted, not stored; ``overflow``
