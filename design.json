@@ -7,6 +7,7 @@
     "rtl/tbs_hist_ram.sv",
     "rtl/tbs_event_ram.sv",
     "rtl/tbs_lane_fifo.sv",
+    "rtl/tbs_order.sv",
     "rtl/tbs_merge.sv",
     "rtl/tbs_window.sv",
     "rtl/tbs_hist.sv",

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tbs #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +27,11 @@ module tbs #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // Every event in the lanes and every command slot can start a segment of
+  // its own, and the tags must tell all of them and the current one apart.
+  localparam int COMMAND_SLOTS = 4;
+  localparam int TAG_BITS      = $clog2(6 * FIFO_DEPTH + COMMAND_SLOTS + 1);
 
   // ---------------------------------------------------------------- memory nets
   logic [0:3]       hist_a_clk;
@@ -60,8 +65,12 @@ module tbs #(
   logic [5:0]       window_write;
   logic             thresh_write;
   logic             control_write;
+  logic             command_apply;
+  logic             command_close;
+  logic [1:0]       command_errors;
+  logic [2:0]       command_count;
+  logic             apply_waiting;
   logic             apply_write;
-  logic             close_request;
   logic [1:0]       error_increment;
   logic [25:0]      payload_first;
   logic [15:0]      payload_second;
@@ -81,7 +90,23 @@ module tbs #(
   logic [5:0]       head_legal;
   logic [5:0][7:0]  head_shot;
   logic [5:0][20:0] head_time;
+  logic [5:0][TAG_BITS-1:0] head_tag;
   logic [5:0]       pop;
+
+  logic [5:0]       accepted;
+  logic [5:0]       accepted_legal;
+  logic [5:0][7:0]  accepted_shot;
+  logic [5:0]       accepted_wrap;
+  logic [7:0]       reference;
+  logic             reference_live;
+  logic [TAG_BITS-1:0] tag_plain;
+  logic [TAG_BITS-1:0] tag_wrapped;
+  logic [TAG_BITS-1:0] merge_tag;
+  logic [TAG_BITS-1:0] next_tag;
+  logic             mark_waiting;
+  logic             mark_command;
+  logic             mark_close;
+  logic             mark_pass;
 
   logic             init_active;
   logic [8:0]       init_addr;
@@ -189,7 +214,9 @@ module tbs #(
     .word_data     (word_data)
   );
 
-  tbs_cmd_decode u_cmd_decode (
+  tbs_cmd_decode #(
+    .COMMAND_SLOTS (COMMAND_SLOTS)
+  ) u_cmd_decode (
     .clk             (clk),
     .rst_link_rd_n   (rst_link_rd_n),
     .rst_core_n      (rst_core_n),
@@ -197,12 +224,14 @@ module tbs #(
     .word_valid      (word_valid),
     .word_ready      (word_ready),
     .word_data       (word_data),
+    .command_count   (command_count),
+    .apply_waiting   (apply_waiting),
     .window_write    (window_write),
     .thresh_write    (thresh_write),
     .control_write   (control_write),
-    .apply_write     (apply_write),
-    .close_request   (close_request),
-    .error_increment (error_increment),
+    .command_apply   (command_apply),
+    .command_close   (command_close),
+    .command_errors  (command_errors),
     .payload_first   (payload_first),
     .payload_second  (payload_second)
   );
@@ -234,8 +263,11 @@ module tbs #(
 
   // ---------------------------------------------------------------- event lanes
   for (genvar lane = 0; lane < 6; lane++) begin : lane_fifo
+    assign accepted_shot[lane] = ev_data[32*lane+21 +: 8];
+
     tbs_lane_fifo #(
       .FIFO_DEPTH (FIFO_DEPTH),
+      .TAG_BITS   (TAG_BITS),
       .LANE       (lane)
     ) u_fifo (
       .clk            (clk),
@@ -244,7 +276,15 @@ module tbs #(
       .ev_valid       (ev_valid[lane]),
       .ev_ready       (ev_ready[lane]),
       .ev_data        (ev_data[32*lane +: 32]),
+      .accepted       (accepted[lane]),
+      .accepted_legal (accepted_legal[lane]),
+      .accepted_wrap  (accepted_wrap[lane]),
+      .reference      (reference),
+      .reference_live (reference_live),
+      .tag_plain      (tag_plain),
+      .tag_wrapped    (tag_wrapped),
       .applied_enable (applied_enable[lane]),
+      .apply_waiting  (apply_waiting),
       .frame_enable   (frame_enable[lane]),
       .frame_open     (frame_open),
       .init_active    (init_active),
@@ -252,12 +292,46 @@ module tbs #(
       .head_legal     (head_legal[lane]),
       .head_shot      (head_shot[lane]),
       .head_time      (head_time[lane]),
+      .head_tag       (head_tag[lane]),
       .pop            (pop[lane])
     );
   end
 
+  // ---------------------------------------------------------------- order marks
+  tbs_order #(
+    .TAG_BITS      (TAG_BITS),
+    .COMMAND_SLOTS (COMMAND_SLOTS)
+  ) u_order (
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .accepted        (accepted),
+    .accepted_legal  (accepted_legal),
+    .accepted_wrap   (accepted_wrap),
+    .accepted_shot   (accepted_shot),
+    .reference       (reference),
+    .reference_live  (reference_live),
+    .tag_plain       (tag_plain),
+    .tag_wrapped     (tag_wrapped),
+    .command_apply   (command_apply),
+    .command_close   (command_close),
+    .command_errors  (command_errors),
+    .command_count   (command_count),
+    .apply_waiting   (apply_waiting),
+    .merge_tag       (merge_tag),
+    .next_tag        (next_tag),
+    .mark_waiting    (mark_waiting),
+    .mark_command    (mark_command),
+    .mark_close      (mark_close),
+    .mark_pass       (mark_pass),
+    .apply_write     (apply_write),
+    .error_increment (error_increment)
+  );
+
   // ---------------------------------------------------------------- merge
-  tbs_merge u_merge (
+  tbs_merge #(
+    .TAG_BITS (TAG_BITS)
+  ) u_merge (
     .clk               (clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
@@ -265,10 +339,16 @@ module tbs #(
     .head_legal        (head_legal),
     .head_shot         (head_shot),
     .head_time         (head_time),
+    .head_tag          (head_tag),
     .pop               (pop),
+    .merge_tag         (merge_tag),
+    .next_tag          (next_tag),
+    .mark_waiting      (mark_waiting),
+    .mark_command      (mark_command),
+    .mark_close        (mark_close),
+    .mark_pass         (mark_pass),
     .applied_enable    (applied_enable),
     .frame_enable      (frame_enable),
-    .close_request     (close_request),
     .timeout_due       (timeout_due),
     .init_active       (init_active),
     .frame_open        (frame_open),

@@ -2,7 +2,9 @@
 // tbs_cmd_decode.sv  Command packet decoder
 // ============================================================================
 
-module tbs_cmd_decode (
+module tbs_cmd_decode #(
+  parameter int COMMAND_SLOTS = 4
+) (
   input  logic        clk,
   input  logic        rst_link_rd_n,
   input  logic        rst_core_n,
@@ -12,12 +14,15 @@ module tbs_cmd_decode (
   output logic        word_ready,
   input  logic [31:0] word_data,
 
+  input  logic [2:0]  command_count,
+  input  logic        apply_waiting,
+
   output logic [5:0]  window_write,
   output logic        thresh_write,
   output logic        control_write,
-  output logic        apply_write,
-  output logic        close_request,
-  output logic [1:0]  error_increment,
+  output logic        command_apply,
+  output logic        command_close,
+  output logic [1:0]  command_errors,
   output logic [25:0] payload_first,
   output logic [15:0] payload_second
 );
@@ -36,6 +41,7 @@ module tbs_cmd_decode (
   logic        branch_clk;
   logic        branch_enable;
   logic        word_clk;
+  logic        word_take;
   logic        state_clk;
   logic        first_clk;
   logic        second_clk;
@@ -62,6 +68,14 @@ module tbs_cmd_decode (
   logic        first_write;
   logic        second_write;
   logic        pulse_active;
+  logic        ordered_header;
+  logic        ordered_decoded;
+  logic        ordered_command;
+  logic [2:0]  ordered_ahead;
+  logic        apply_ahead;
+  logic        staged_last;
+  logic        staged_hold;
+  logic        word_decode;
 
   logic [5:0]  decoded_window;
   logic        decoded_thresh;
@@ -77,12 +91,25 @@ module tbs_cmd_decode (
   logic        close_request_next;
   logic [1:0]  error_increment_next;
 
-  // The decoder takes one word every cycle, faster than the FIFO can fill.
-  assign word_ready = 1'b1;
+  // An APPLY, a CLOSE or a header with an error takes a mark slot in the
+  // order unit, and words stop before the slots can run out. The last word
+  // of a WINDOW, THRESH or CONTROL packet waits in the word stage while an
+  // APPLY ahead of it has not taken effect, so the APPLY copies the staged
+  // set as it stood when the APPLY was decoded.
+  assign ordered_header  = header_word & (header_apply | header_close | header_error | packet_cut);
+  assign ordered_decoded = decoded_apply | decoded_close | (|decoded_errors);
+  assign ordered_command = command_apply | command_close | (|command_errors);
+  assign ordered_ahead   = command_count + 3'(ordered_header) + 3'(ordered_decoded) + 3'(ordered_command);
+  assign apply_ahead     = apply_waiting | decoded_apply | command_apply;
+  assign staged_last     = word_present & ~word[31] & in_packet & (remaining == 3'd1) & (packet_kind != KIND_SKIP);
+  assign staged_hold     = staged_last & apply_ahead;
+  assign word_decode     = word_present & ~staged_hold;
+  assign word_ready      = ~staged_hold & (ordered_ahead < 3'(COMMAND_SLOTS));
+  assign word_take       = word_valid & word_ready;
 
   // ---------------------------------------------------------------- clock gates
   assign pulse_active = |{decoded_window, decoded_thresh, decoded_control, decoded_apply, decoded_close, decoded_errors,
-                          window_write, thresh_write, control_write, apply_write, close_request, error_increment};
+                          window_write, thresh_write, control_write, command_apply, command_close, command_errors};
   assign branch_enable = word_valid | word_present | pulse_active;
 
   tbs_clock_gate u_branch_gate (
@@ -94,14 +121,14 @@ module tbs_cmd_decode (
 
   tbs_clock_gate u_word_gate (
     .clk         (branch_clk),
-    .enable      (word_valid),
+    .enable      (word_take),
     .test_enable (scan_en),
     .gclk        (word_clk)
   );
 
   tbs_clock_gate u_state_gate (
     .clk         (branch_clk),
-    .enable      (word_present),
+    .enable      (word_decode),
     .test_enable (scan_en),
     .gclk        (state_clk)
   );
@@ -133,7 +160,7 @@ module tbs_cmd_decode (
     if (!rst_link_rd_n) begin
       word_present <= 1'b0;
     end else begin
-      word_present <= word_valid;
+      word_present <= word_take | staged_hold;
     end
   end
 
@@ -158,8 +185,8 @@ module tbs_cmd_decode (
   assign header_apply = header_type == TYPE_APPLY && header_length == 3'd0;
   assign header_close = header_type == TYPE_CLOSE && header_length == 3'd0;
 
-  assign header_word  = word_present & word[31];
-  assign payload_word = word_present & ~word[31] & in_packet;
+  assign header_word  = word_decode & word[31];
+  assign payload_word = word_decode & ~word[31] & in_packet;
   assign last_payload = payload_word & (remaining == 3'd1);
 
   // ---------------------------------------------------------------- packet state
@@ -242,19 +269,19 @@ module tbs_cmd_decode (
   // the reset edge then settles within the cycle, and its payload is stable.
   always_ff @(posedge branch_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      window_write    <= '0;
-      thresh_write    <= 1'b0;
-      control_write   <= 1'b0;
-      apply_write     <= 1'b0;
-      close_request   <= 1'b0;
-      error_increment <= '0;
+      window_write   <= '0;
+      thresh_write   <= 1'b0;
+      control_write  <= 1'b0;
+      command_apply  <= 1'b0;
+      command_close  <= 1'b0;
+      command_errors <= '0;
     end else begin
-      window_write    <= decoded_window;
-      thresh_write    <= decoded_thresh;
-      control_write   <= decoded_control;
-      apply_write     <= decoded_apply;
-      close_request   <= decoded_close;
-      error_increment <= decoded_errors;
+      window_write   <= decoded_window;
+      thresh_write   <= decoded_thresh;
+      control_write  <= decoded_control;
+      command_apply  <= decoded_apply;
+      command_close  <= decoded_close;
+      command_errors <= decoded_errors;
     end
   end
 

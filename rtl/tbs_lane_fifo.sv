@@ -4,29 +4,39 @@
 
 module tbs_lane_fifo #(
   parameter int FIFO_DEPTH = 8,
+  parameter int TAG_BITS   = 6,
   parameter int LANE       = 0
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic        ev_valid,
-  output logic        ev_ready,
-  input  logic [31:0] ev_data,
+  input  logic                       ev_valid,
+  output logic                       ev_ready,
+  input  logic [31:0]                ev_data,
+  output logic                       accepted,
+  output logic                       accepted_legal,
+  output logic                       accepted_wrap,
+  input  logic [7:0]                 reference,
+  input  logic                       reference_live,
+  input  logic [TAG_BITS-1:0]        tag_plain,
+  input  logic [TAG_BITS-1:0]        tag_wrapped,
 
-  input  logic        applied_enable,
-  input  logic        frame_enable,
-  input  logic        frame_open,
-  input  logic        init_active,
+  input  logic                       applied_enable,
+  input  logic                       apply_waiting,
+  input  logic                       frame_enable,
+  input  logic                       frame_open,
+  input  logic                       init_active,
 
-  output logic        head_valid,
-  output logic        head_legal,
-  output logic [7:0]  head_shot,
-  output logic [20:0] head_time,
-  input  logic        pop
+  output logic                       head_valid,
+  output logic                       head_legal,
+  output logic [7:0]                 head_shot,
+  output logic [20:0]                head_time,
+  output logic [TAG_BITS-1:0]        head_tag,
+  input  logic                       pop
 );
 
-  localparam int ENTRY_BITS = 30;
+  localparam int ENTRY_BITS = TAG_BITS + 30;
 
   logic                                 branch_clk;
   logic [FIFO_DEPTH-1:0]                entry_clk;
@@ -37,6 +47,7 @@ module tbs_lane_fifo #(
   logic                                 discard;
   logic                                 push;
   logic                                 in_legal;
+  logic [TAG_BITS-1:0]                  in_tag;
   logic [ENTRY_BITS-1:0]                in_entry;
   logic [ENTRY_BITS-1:0]                head_entry;
   logic [ENTRY_BITS-1:0]                second_entry;
@@ -67,9 +78,14 @@ module tbs_lane_fifo #(
 
   // ---------------------------------------------------------------- write side
   // The beam field is replaced by a legal flag, since a legal event's beam
-  // equals the lane number.
+  // equals the lane number. Each entry also keeps the order tag of its edge.
   assign push     = ev_valid && ev_ready && !discard;
   assign in_legal = (ev_data[31:29] == 3'(LANE)) && (ev_data[28:21] < 8'd200);
+
+  assign accepted       = push;
+  assign accepted_legal = in_legal;
+  assign accepted_wrap  = push && in_legal && reference_live && (ev_data[28:21] < reference);
+  assign in_tag         = accepted_wrap ? tag_wrapped : tag_plain;
 
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : entry_store
     logic [ENTRY_BITS-1:0] stored;
@@ -95,7 +111,7 @@ module tbs_lane_fifo #(
     end
   end
 
-  assign in_entry   = {in_legal, ev_data[28:0]};
+  assign in_entry   = {in_tag, in_legal, ev_data[28:0]};
   assign after_head = (count == 4'd1) ? in_entry : second_entry;
   assign head_next  = pop ? after_head : (head_valid ? head_entry : in_entry);
 
@@ -107,6 +123,7 @@ module tbs_lane_fifo #(
     end
   end
 
+  assign head_tag   = head_entry[ENTRY_BITS-1:30];
   assign head_legal = head_entry[29];
   assign head_shot  = head_entry[28:21];
   assign head_time  = head_entry[20:0];
@@ -138,7 +155,9 @@ module tbs_lane_fifo #(
   assign ready_if_kept = count_kept < 4'(FIFO_DEPTH);
 
   // Frame open copies the applied enable into the frame copy at this edge.
-  assign discard_next = !applied_enable && !(frame_open ? applied_enable : frame_enable);
+  // While an APPLY waits for its mark, events are kept, because the APPLY
+  // may enable the lane for them.
+  assign discard_next = !applied_enable && !(frame_open ? applied_enable : frame_enable) && !apply_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,7 +2,9 @@
 // tbs_merge.sv  Round-robin merge of the six event lanes
 // ============================================================================
 
-module tbs_merge (
+module tbs_merge #(
+  parameter int TAG_BITS = 6
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -11,11 +13,18 @@ module tbs_merge (
   input  logic [5:0]       head_legal,
   input  logic [5:0][7:0]  head_shot,
   input  logic [5:0][20:0] head_time,
+  input  logic [5:0][TAG_BITS-1:0] head_tag,
   output logic [5:0]       pop,
+
+  input  logic [TAG_BITS-1:0] merge_tag,
+  input  logic [TAG_BITS-1:0] next_tag,
+  input  logic             mark_waiting,
+  input  logic             mark_command,
+  input  logic             mark_close,
+  output logic             mark_pass,
 
   input  logic [5:0]       applied_enable,
   input  logic [5:0]       frame_enable,
-  input  logic             close_request,
   input  logic             timeout_due,
   input  logic             init_active,
 
@@ -42,9 +51,8 @@ module tbs_merge (
   logic             drops_clk;
 
   // merge state
-  logic [7:0]       reference;
-  logic             reference_valid;
   logic [5:0]       last_granted;
+  logic             frame_mark;
   logic             frame_active;
   logic             frame_bank;
   logic             close_pending;
@@ -52,14 +60,21 @@ module tbs_merge (
   logic             legal_granted_before;
 
   // grant logic
+  logic [5:0]       match_now;
+  logic [5:0]       match_next;
+  logic [5:0]       current;
   logic [5:0]       candidate;
-  logic [5:0]       at_or_above;
+  logic             exhausted;
+  logic             frame_pass;
+  logic             command_pass;
+  logic             pass_through;
+  logic             close_now;
   logic [5:0]       nearest;
   logic [5:0]       eligible;
   logic [5:0][5:0]  ahead;
   logic [5:0]       grant;
   logic [5:0]       head_legal_held;
-  logic             nearest_wraps;
+  logic             would_close;
   logic             held;
   logic             granted_legal;
   logic             hold_active;
@@ -86,7 +101,7 @@ module tbs_merge (
   logic [7:0]       merge_drops;
 
   // ---------------------------------------------------------------- clock gates
-  assign branch_enable = (|head_valid) || close_pending || close_request || timeout_due
+  assign branch_enable = (|head_valid) || close_pending || mark_waiting || timeout_due
                       || (hold_count != 9'd0) || grant_valid || frame_open || frame_close
                       || out_valid || out_opens || out_closes;
 
@@ -118,31 +133,43 @@ module tbs_merge (
     .gclk        (drops_clk)
   );
 
-  // ---------------------------------------------------------------- oldest shot
-  // A legal head is nearest when its distance (shot - reference) mod 200 is
-  // the smallest. Distances are compared without subtracting: heads on the
-  // same side of the reference compare by shot, and a head at or above the
-  // reference comes before one that has wrapped below it.
+  // ---------------------------------------------------------------- segments
+  // Only heads of the current segment take part. Once none is left, the next
+  // mark is passed in the same cycle and the next segment's heads take part
+  // at once, which keeps one grant a cycle across marks. A CLOSE stops the
+  // merge instead.
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
-      candidate[lane]   = head_valid[lane] && head_legal[lane];
-      at_or_above[lane] = !reference_valid || (head_shot[lane] >= reference);
+      match_now[lane]  = head_valid[lane] && (head_tag[lane] == merge_tag);
+      match_next[lane] = head_valid[lane] && (head_tag[lane] == next_tag);
+    end
+  end
+
+  assign exhausted    = !(|match_now);
+  assign frame_pass   = exhausted && mark_waiting && !mark_command && !close_pending;
+  assign command_pass = exhausted && mark_waiting && mark_command && !close_pending;
+  assign mark_pass    = frame_pass || command_pass;
+  assign pass_through = frame_pass || (command_pass && !mark_close);
+  assign current      = pass_through ? match_next : match_now;
+
+  // ---------------------------------------------------------------- oldest shot
+  // Within a segment the shots never fall, so the nearest legal head is the
+  // one with the smallest shot.
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      candidate[lane] = current[lane] && head_legal[lane];
     end
 
     for (int lane = 0; lane < 6; lane++) begin
       nearest[lane] = candidate[lane];
       for (int other = 0; other < 6; other++) begin
         if (other != lane && candidate[other]) begin
-          if (at_or_above[lane] == at_or_above[other]) begin
-            nearest[lane] = nearest[lane] && (head_shot[lane] <= head_shot[other]);
-          end else begin
-            nearest[lane] = nearest[lane] && at_or_above[lane];
-          end
+          nearest[lane] = nearest[lane] && (head_shot[lane] <= head_shot[other]);
         end
       end
     end
 
-    eligible = head_valid & (~head_legal | nearest);
+    eligible = current & (~head_legal | nearest);
   end
 
   // ---------------------------------------------------------------- round robin
@@ -177,35 +204,34 @@ module tbs_merge (
   end
 
   // ---------------------------------------------------------------- close hold
-  // Every nearest legal head has the same shot, so they all close the frame
-  // when they have wrapped below the reference. A legal grant is then held
-  // back during the hold, while an illegal one still goes.
-  assign nearest_wraps = reference_valid && (|(nearest & ~at_or_above));
+  // After a frame mark the first legal head closes the frame, and it is held
+  // back during the hold, while an illegal one still goes. A pending close
+  // stops every grant until it is applied, which can be in the cycle in which
+  // the merge passes the mark of its CLOSE.
+  assign would_close   = (frame_mark || frame_pass) && frame_active;
   assign hold_active   = (hold_count != 9'd0) || init_active;
-  assign close_slot    = close_pending && !hold_active;
-  assign held          = hold_active && nearest_wraps;
-  assign pop           = grant & ~head_legal_held & {6{!close_slot}};
+  assign close_now     = close_pending || (command_pass && mark_close);
+  assign close_slot    = close_now && !hold_active;
+  assign held          = hold_active && would_close;
+  assign pop           = grant & ~head_legal_held & {6{!close_pending}};
   assign take          = |pop;
   assign take_legal    = |(pop & head_legal);
   assign granted_legal = |(grant & head_legal);
 
   assign head_legal_held = head_legal & {6{held}};
 
-  assign opens  = take_legal && (nearest_wraps || !frame_active);
-  assign closes = (take_legal && nearest_wraps) || (close_slot && frame_active);
+  assign opens  = take_legal && (frame_mark || frame_pass || !frame_active);
+  assign closes = (take_legal && would_close) || (close_slot && frame_active);
 
   // The frame control raises timeout_due two cycles behind the legal events,
   // so it is ignored when a legal event left in this cycle or the one before.
-  // It also stays high in the cycle of its own close slot, which must not
-  // raise a second close.
-  assign timeout_close = timeout_due && frame_active && !close_pending
+  assign timeout_close = timeout_due && frame_active && !close_now
                       && !legal_granted_before && !take_legal;
 
   always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reference            <= '0;
-      reference_valid      <= 1'b0;
       last_granted         <= 6'b100000;
+      frame_mark           <= 1'b0;
       frame_active         <= 1'b0;
       frame_bank           <= 1'b1;
       close_pending        <= 1'b0;
@@ -213,17 +239,16 @@ module tbs_merge (
       legal_granted_before <= 1'b0;
     end else begin
       legal_granted_before <= take_legal;
-      close_pending        <= (close_pending && !close_slot) || close_request || timeout_close;
+      close_pending        <= (close_now && !close_slot) || timeout_close;
 
       if (take) begin
         last_granted <= pop;
       end
 
-      if (close_slot) begin
-        reference_valid <= 1'b0;
-      end else if (take_legal) begin
-        reference       <= granted_shot;
-        reference_valid <= 1'b1;
+      if (opens) begin
+        frame_mark <= 1'b0;
+      end else if (frame_pass) begin
+        frame_mark <= 1'b1;
       end
 
       if (opens) begin

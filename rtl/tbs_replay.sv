@@ -148,8 +148,7 @@ module tbs_replay (
 
   always_comb begin
     if (start) begin
-      entry_phase  = first_found ? PHASE_BAND
-                   : ((done_stored != 12'd0) ? PHASE_RECORD : PHASE_DONE);
+      entry_phase  = first_found ? PHASE_BAND : PHASE_DONE;
       entry_beam   = first_beam;
       entry_index  = '0;
     end else begin
@@ -223,7 +222,7 @@ module tbs_replay (
   assign word_total = 11'((done_stored + 12'd1) >> 1);
   assign word_pop   = running && advance && (cursor_phase == PHASE_RECORD) && (fifo_count != 2'd0)
                    && (cursor_record[0] || cursor_last);
-  assign read_issue = (running || start) && !frame_close && (read_next < word_total)
+  assign read_issue = (running || start) && !frame_close && (|beam_has_bands) && (read_next < word_total)
                    && (3'(fifo_count) + 3'(tag2_valid) - 3'(word_pop) + 3'(replay_rd_en)
                        + 3'(tag1_valid) < 3'd3);
 
@@ -425,7 +424,8 @@ module tbs_replay (
   // ---------------------------------------------------------------- handed-over count
   // A record is handed over when its packet enters the downlink output stage,
   // or when it leaves the test stage outside every band. Both can happen at
-  // one edge, and a close at that edge counts them as handed over.
+  // one edge, and a close at that edge counts them as handed over. Without a
+  // band on any beam no record is read, and all are handed over at the start.
   logic [1:0] handed_now;
 
   assign handed_now = 2'(packet_valid && packet_ready && packet_event)
@@ -437,6 +437,8 @@ module tbs_replay (
       remaining <= '0;
     end else if (frame_done) begin
       remaining <= done_stored;
+    end else if (start && !first_found) begin
+      remaining <= '0;
     end else begin
       remaining <= status_cut;
     end

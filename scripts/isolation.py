@@ -23,6 +23,7 @@ RESULTS = os.path.join(netlist_sim.ROOT, 'build', 'flow', 'results', 'ihp-sg13g2
 BRANCH_GATES = {f'lane{lane}': (f'lane {lane}', f'lane_fifo[{lane}].u_fifo.u_branch_gate.u_cell')
                 for lane in range(6)}
 BRANCH_GATES.update({
+    'order':      ('the order marks',      'u_order.u_branch_gate.u_cell'),
     'merge':      ('the merge',            'u_merge.u_branch_gate.u_cell'),
     'window':     ('the window',           'u_window.u_branch_gate.u_cell'),
     'bank0':      ('histogram bank 0',     'u_hist.bank_path[0].u_bank_gate.u_cell'),
