@@ -13,17 +13,20 @@ Specification. This plan gives the units, clocks, budgets, memories, floorplan a
 1. Design and data flow
 =======================
 
-Events arrive on six valid/ready lanes, one per beam, and each lane enters its own skid FIFO. The
-merge takes one event a cycle from the lanes in round-robin order. It grants only lane heads of the
-oldest shot present, counted modulo 200 from the current shot, so the events of one shot stay
-together (Interface Specification, section 3). Events with a wrong beam field or a shot index of 200
-or more are dropped there and counted.
+Events arrive on six valid/ready lanes, one per beam, and each lane enters its own skid FIFO. At the
+ports the order unit marks where a frame starts, from a shot index below the highest one accepted at
+the last edge with a legal event, and where an APPLY, a CLOSE or a command error falls among the
+events. Each event carries the tag of its segment through its FIFO. The merge takes one event a
+cycle from the lanes in round-robin order, only from heads of the current segment, and among those
+only the lowest shot, so the events of one shot stay together and two frames or a frame and a
+command never mix however long the events wait in the lanes (Interface Specification, section 3).
+Events with a wrong beam field or a shot index of 200 or more are dropped there and counted.
 
 The window unit subtracts the beam's window start from the time tag, drops events outside the
 window and bins the rest into 256 bins per beam. Each binned event is counted in the histogram bank
 of the open frame by read-modify-write, with same-word forwarding, and is stored as a 27-bit record
-in the event bank of the open frame. A frame closes at a shot-index wrap, at a close command, or at
-the frame timeout (Interface Specification, section 4).
+in the event bank of the open frame. A frame closes at the first event after a frame mark, at a
+close command, or at the frame timeout (Interface Specification, section 4).
 
 At a close the banks swap. The search unit reads the closed histogram bank four bins a cycle, forms
 the window sums over 1, 2, 4, 8 and 16 bins and compares each with its threshold, and clears the
@@ -34,16 +37,18 @@ drives the 64-bit downlink port.
 
 Commands arrive on their own clock. They cross to the core clock through a four-word FIFO and are
 decoded into the staged configuration, from which the applied, frame and search copies are taken
-(Interface Specification, section 5).
+(Interface Specification, section 5). An APPLY, a CLOSE or an error acts only when the merge passes
+its mark.
 
 1.1 Units
 ---------
 
 The units are listed in Table 1. Every unit is one module in a file of the same name, and SRAMs,
 clock gates and synchronizers sit behind the wrappers on the last line. The counts are estimates
-that the first synthesis corrects. The table adds up to 32,100 cells, of which about 1,470 are the
+that the first synthesis corrects. The table adds up to 33,000 cells, of which about 1,470 are the
 tie cells on macro test and unused pins. Without ties and buffers, which is how the size check
-counts, the plan is about 30,600 logic cells, the specification's 31,000.
+counts, the plan is about 31,500 logic cells, the specification's 31,000. The order unit's count is
+the measured one.
 
 .. table:: Table 1. Units and planned cell counts
 
@@ -51,6 +56,7 @@ counts, the plan is about 30,600 logic cells, the specification's 31,000.
    Unit                                Function                                                Cells
    ==================================  ====================================================  =======
    ``tbs_lane_fifo`` x6                skid FIFO, ``FIFO_DEPTH`` 8, registered ``ev_ready``    4,000
+   ``tbs_order``                       frame and command marks, port reference, tags             900
    ``tbs_merge``                       oldest-shot round robin, beam and shot checks             600
    ``tbs_window``                      window offset and test, binning, beam totals,           2,000
                                        frame open and close
@@ -72,15 +78,18 @@ counts, the plan is about 30,600 logic cells, the specification's 31,000.
                                        ``tbs_clock_gate`` (about 110 gates), ``tbs_sync``,
                                        ``tbs_reset_sync``, tie cells for about 1,470
                                        macro pins
-   total                                                                                      32,100
+   total                                                                                      33,000
    ==================================  ====================================================  =======
 
-The skid FIFO depth moves the size most, at about 500 cells per entry of depth. It also sets how
-long a surface return on all six beams at once can be absorbed. Each lane then fills at one event a
-cycle and drains at one in six. It gains 5/6 of an entry a cycle, and a FIFO of depth *D* lasts
-6\ *D*/5 cycles before its ``ev_ready`` falls. Over the accepted range this is 4.8 cycles at depth 4
-(about 2,000 cells of lane FIFOs), 9.6 cycles at the planned 8 (4,000 cells) and 14.4 cycles at 12
-(about 6,000 cells).
+The skid FIFO depth moves the size most, at about 530 cells per entry of depth with the segment
+tags. It also sets how long a surface return on all six beams at once can be absorbed. Each lane
+then fills at one event a cycle and drains at one in six. It gains 5/6 of an entry a cycle, and a
+FIFO of depth *D* lasts 6\ *D*/5 cycles before its ``ev_ready`` falls. Over the accepted range this
+is 4.8 cycles at depth 4, 9.6 cycles at the planned 8 and 14.4 cycles at 12. A longer return is not
+lost: ``ev_ready`` falls and the front end holds its events, while the merge keeps its one event a
+cycle. ``FIFO_DEPTH`` is therefore the planned 8, which absorbs a simultaneous return of nine events
+a beam. Depth 12 would add about 2,100 cells for five more events a beam, which no requirement asks
+for.
 
 1.2 Measured size
 -----------------
@@ -88,34 +97,33 @@ cycle and drains at one in six. It gains 5/6 of an entry a cycle, and a FIFO of 
 Table 2 gives the cell count of each unit from a hierarchical synthesis of the RTL
 (``make -f flow/flow.mk synth-stat``, Yosys and ABC at the slow corner), counted as logic cells
 without buffers and ties. The flow itself synthesizes flat, and its count differs by a few percent.
-With ``FIFO_DEPTH`` at the planned 8 the block has 27,256 logic cells. At 12, the top of the
-accepted range, it has 29,021, which is nearest to the planned 31,000, so ``FIFO_DEPTH`` is set to
-12. The rest of the gap lies in the command path (1,354 cells against 4,200 planned) and in the
-search unit (8,299 against 9,000), whose estimates were high. No function was added or removed to
-close it.
+At ``FIFO_DEPTH`` 8 the block has 29,021 logic cells, 6% under the planned 31,000. The gap lies in
+the command path (1,372 cells with the command FIFO, against 4,200 planned) and in the search unit
+(8,325 against 9,000), whose estimates were high. No function was added or removed to close it.
 
-.. table:: Table 2. Measured size at FIFO_DEPTH 12
+.. table:: Table 2. Measured size at FIFO_DEPTH 8
 
    ===============================  ==========  ==========  ==========
    Unit                             Planned     Measured    Flops
    ===============================  ==========  ==========  ==========
-   ``tbs_lane_fifo`` x6             4,000       6,269       2,526
-   ``tbs_merge``                    600         1,356       117
+   ``tbs_lane_fifo`` x6             4,000       5,330       2,082
+   ``tbs_order``                    900         910         78
+   ``tbs_merge``                    600         1,347       109
    ``tbs_window``                   2,000       1,529       301
-   ``tbs_hist``                     3,500       3,247       486
+   ``tbs_hist``                     3,500       3,139       486
    ``tbs_event_buf``                800         849         350
-   ``tbs_search``, ``tbs_isqrt``    9,000       8,299       1,324
-   ``tbs_band``                     2,500       2,563       565
-   ``tbs_replay``                   2,000       1,922       420
+   ``tbs_search``, ``tbs_isqrt``    9,000       8,325       1,324
+   ``tbs_band``                     2,500       2,664       565
+   ``tbs_replay``                   2,000       1,940       420
    ``tbs_downlink``                 1,500       923         258
-   ``tbs_cmd_cdc``                  700         317         140
-   ``tbs_cmd_decode``, config       3,500       1,037       849
+   ``tbs_cmd_cdc``                  700         318         140
+   ``tbs_cmd_decode``, config       3,500       1,054       848
    ``tbs_frame_ctrl``               400         478         200
-   wrappers                         1,600       232         20
-   logic cells, no buffers or ties  30,600      29,021      7,556
+   wrappers                         1,600       215         20
+   logic cells, no buffers or ties  31,500      29,021      7,181
    ===============================  ==========  ==========  ==========
 
-The wrapper line holds 198 clock gates, the synchronizers and the reset synchronizers. Tie cells
+The wrapper line holds 181 clock gates, the synchronizers and the reset synchronizers. Tie cells
 are counted apart by the size check, so the 1,470 planned for macro pins do not appear here.
 
 2. Clocks, modes and resets
@@ -171,7 +179,7 @@ strobes). Table 4 lists the branches.
    ==========================  ==============================================  ===================
    Branch                      Registers                                       Branch enable
    ==========================  ==============================================  ===================
-   ingest                      lane FIFOs, merge, window                       ``ev_valid`` OR
+   ingest                      lane FIFOs, order marks, merge, window          ``ev_valid`` OR
                                                                                FIFO non-empty
    histogram bank 0            bank 0 datapath and port clocks (channel A)     activity flag
    histogram bank 1            bank 1 datapath and port clocks (channel B)     activity flag
@@ -187,9 +195,10 @@ the cycle. Every other branch runs only while its unit has work, so no gated clo
 first cycle in which ``ev_ready`` is high after the post-reset clear until ``ev_valid`` or
 ``cmd_valid`` is first high or ``cmd_rst_n`` is first low.
 
-In the RTL the seven branches are served by 18 branch gates, one for each lane FIFO and each
-histogram bank, and one each for the merge, window, event buffer, search, band, replay, downlink,
-command decoder, configuration copies and frame control.
+In the RTL the seven branches are served by 19 branch gates, one for each lane FIFO and each
+histogram bank, and one each for the order unit, merge, window, event buffer, search, band, replay,
+downlink, command decoder, configuration copies and frame control. The order unit's branch runs
+while an event is accepted, a command mark is placed or a mark waits.
 
 About 110 gates are planned. At idle only the root, the seven branch gates, the activity-flag
 registers, the synchronizers and the forwarding-history valid bits are clocked. The history valid
@@ -939,8 +948,10 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 8. RTL freeze
 =============
 
-The RTL is frozen at commit ``163c2ad`` (``FIFO_DEPTH`` 12), the last change to ``rtl/`` and the
-design list. Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit ``163c2ad``. It was changed once since, for the merge and command
+order, the replay of a frame without a band and ``FIFO_DEPTH`` 8, each change with a failing test
+(Fecamp-TBS Design Review, Table 8). Later RTL changes need a reason from a report, a review finding
+or a failing test. The outline below was kept for the changed RTL.
 
 Table 25 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
 utilization at an aspect ratio of 1.6 gives for them. The instance area is divided by 0.52, the
