@@ -948,10 +948,9 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 8. RTL freeze
 =============
 
-The RTL was first frozen at commit ``163c2ad``. It was changed once since, for the merge and command
-order, the replay of a frame without a band and ``FIFO_DEPTH`` 8, each change with a failing test
-(Fecamp-TBS Design Review, Table 8). Later RTL changes need a reason from a report, a review finding
-or a failing test. The outline below was kept for the changed RTL.
+The RTL is frozen at commit ``1e901cf`` (``FIFO_DEPTH`` 8), the last change to ``rtl/`` and the
+design list. Later RTL changes need a reason from a report, a review finding or a failing test. The
+outline is the one derived below from route 4.
 
 Table 25 gives the measured areas of route 4 (runs/route-4.rst) and the outline that 52%
 utilization at an aspect ratio of 1.6 gives for them. The instance area is divided by 0.52, the
