@@ -40,7 +40,6 @@ module tbs_order #(
 
   logic                     branch_clk;
   logic                     branch_enable;
-  logic                     reference_clk;
   logic                     merge_clk;
   logic [COMMAND_SLOTS-1:0] slot_clk;
 
@@ -65,21 +64,17 @@ module tbs_order #(
   logic                     pass_command;
 
   // ---------------------------------------------------------------- clock gates
+  // The port reference and the port tag change with the event inputs of the
+  // same edge. An enable gathered from all six lanes misses the branch gate's
+  // early clock, so these 15 registers stay on the root clock.
   assign command_mark  = command_apply | command_close | (|command_errors);
-  assign branch_enable = (|accepted) | command_mark | mark_waiting;
+  assign branch_enable = command_mark | mark_waiting;
 
   tbs_clock_gate u_branch_gate (
     .clk         (clk),
     .enable      (branch_enable),
     .test_enable (scan_en),
     .gclk        (branch_clk)
-  );
-
-  tbs_clock_gate u_reference_gate (
-    .clk         (branch_clk),
-    .enable      ((|legal_accept) | command_close),
-    .test_enable (scan_en),
-    .gclk        (reference_clk)
   );
 
   tbs_clock_gate u_merge_gate (
@@ -124,19 +119,19 @@ module tbs_order #(
   assign tag_wrapped  = command_mark ? port_tag_two : port_tag_one;
   assign frame_mark   = |accepted_wrap;
 
-  always_ff @(posedge reference_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reference       <= '0;
       reference_valid <= 1'b0;
     end else if (|legal_accept) begin
       reference       <= highest_shot;
       reference_valid <= 1'b1;
-    end else begin
+    end else if (command_close) begin
       reference_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge branch_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_tag <= '0;
     end else begin
