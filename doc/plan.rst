@@ -948,7 +948,7 @@ GDS and runs the command and the checks above. Until the design is signed off, e
 8. RTL freeze
 =============
 
-The RTL is frozen at commit ``1e901cf`` (``FIFO_DEPTH`` 8), the last change to ``rtl/`` and the
+The RTL is frozen at commit ``a4bb1e1`` (``FIFO_DEPTH`` 8), the last change to ``rtl/`` and the
 design list. Later RTL changes need a reason from a report, a review finding or a failing test. The
 outline is the one derived below from route 4.
 
