@@ -198,16 +198,18 @@ first cycle in which ``ev_ready`` is high after the post-reset clear until ``ev_
 In the RTL the seven branches are served by 19 branch gates, one for each lane FIFO and each
 histogram bank, and one each for the order unit, merge, window, event buffer, search, band, replay,
 downlink, command decoder, configuration copies and frame control. The order unit's branch runs
-while an event is accepted, a command mark is placed or a mark waits.
+while a command mark is placed or a mark waits.
 
 About 110 gates are planned. At idle only the root, the seven branch gates, the activity-flag
 registers, the synchronizers and the forwarding-history valid bits are clocked. The history valid
 bits stay on the ungated root clock, so they age every cycle and can never carry a forwarded count
 into a frame that reuses the bank. These are about 30 flops of about 5,200, and more than 99% of
 the flops are behind a gate. In the RTL as frozen the branch enables are OR terms of the event
-valid and of the unit's own state rather than registered flags, and the root clocks 32 flops, 14
+valid and of the unit's own state rather than registered flags, and the root clocks 47 flops, 14
 of them the lanes' ready and discard registers and the banks' search ownership bits, which this
-list leaves out (runs/clock-power-1.rst, section 5). Every enable is a short cone of registers
+list leaves out (runs/clock-power-1.rst, section 5), and 15 the order unit's port reference and port
+tag. Those change with the event inputs of the same edge, and an enable gathered from all six lanes
+would reach a branch gate too late. Every enable is a short cone of registers
 (one to four logic levels from the source register on the three worst gate paths of release 1.1,
 nine on the merge gate's ``hold_count`` term), and each leaf gate is placed at the centroid of its
 registers. The enable paths are long in wire rather than in logic, because their source registers
