@@ -267,3 +267,60 @@ section "Release 1.3 plan") with the run each names.
        sign-off's by construction.                             repair; figures taken in sign-off's modes     2                         sign-off
                                                                and corners.
    ==  ============================================  ========  ============================================  ========================  ======================
+
+Table 8 gives the findings on the merge and command order, from failing cases of the RTL frozen at
+``163c2ad`` (M1 to M5) and from the review of the changed specification and plan (M6 to M12). Each
+test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Testbench, section 4).
+
+.. table:: Table 8. Merge and command order review
+
+   ===  ============================================  ========  ============================================  ==========================  ======================
+   ID   Case                                          Severity  Fix                                           Covered by                  Result
+   ===  ============================================  ========  ============================================  ==========================  ======================
+   M1   A CLOSE or a frame timeout that waited for    serious   A pending close stops every grant and every   bench run frames, close-    fail before, pass
+        the close hold did not stop the merge. An               mark pass until it is applied (Interface      hold cases a to d           after
+        event accepted during the hold entered the              Specification, section 4.1).
+        frame that the close then closed, a second
+        CLOSE split the next pass, and a lane of
+        illegal events stayed ready.
+   M2   Commands acted a fixed few cycles after       serious   APPLY, CLOSE and errors place command marks   bench run cmd, command-     fail before, pass
+        decode. A CLOSE over full lane FIFOs closed             at the ports and act when the merge passes    order cases a to c          after
+        before events accepted 65 cycles earlier,               them (sections 3.3 and 5.4).
+        and an APPLY behind a held wrap reached the
+        wrap's frame.
+   M3   Frames that met in the lanes were joined.     serious   Frame marks at the ports from the port        bench run frames, frame-    fail before, pass
+        Eight back-to-back frames behind held wraps             reference; the merge takes only heads of the  mark cases: eight frames,   after
+        came out as four.                                       current segment (section 3.3).                151/135/120, after a
+                                                                                                              CLOSE, after a timeout
+   M4   A frame with no band tested every stored      medium    Replay goes to the status at once and hands   bench run stall, no-band    fail before, pass
+        record before its status, which went out                every record over (section 8.3).              case                        after
+        1,949 and 2,461 cycles after the close.
+   M5   FIFO_DEPTH 12 served only the cell count.     minor     Depth 8, the planned one, derived from the    every bench run at depth 8  pass
+                                                                absorption of a simultaneous return (plan,    (ev_ready checked in every
+                                                                section 1.1).                                 cycle)
+   M6   A command queued behind a waiting ordered     serious   Four mark slots; the decoder waits only when  no run fills the slots      not tested
+        command was decoded, and marked, only once              they would fill or for a staged write behind  with events waiting
+        that one took effect.                                   an APPLY (section 5.4).                       (Testbench, section 7)
+   M7   An APPLY that enables a lane reached its      medium    No port discard while an APPLY waits          no run offers events on     not tested
+        port only when the mark was passed, so the              (section 3.2).                                such a lane (Testbench,
+        lane discarded events of the next frame                                                               section 7)
+        without a count.
+   M8   The front-end rule let two frames overlap at  medium    Frames are accepted in order, and a frame's   stimulus of every bench     specification
+        the ports.                                              first events lie below the highest shot of    run
+                                                                the frame before (section 3.3).
+   M9   The latency of an ordered command was not     medium    Section 5.4 gives the mark edge, the effect   make check-command-latency  marks at edge 6,
+        given, and the bound left out held closes               edge and each delay.                                                      effect by edge 7 over
+        ahead of it.                                                                                                                      80 phases
+   M10  A command mark cost a merge cycle at an edge  medium    Every mark is passed in the cycle in which    every bench run             pass
+        that the ports do not fix, so the merge                 its segment runs out; only a CLOSE stops the
+        order after it could not be derived from the            merge.
+        accepts.
+   M11  A cycle at every frame mark would cut the     serious   A frame mark is passed in the same cycle,     bench run workload          1.0000 events a cycle
+        sustained rate below one event a cycle.                 and the next segment's heads are candidates
+                                                                at once.
+   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           see the run
+        tag in the same cycle (-0.399 ns at                     mark lies after the other events of its
+        placement), and the lanes' accepts fed the              edge; port reference and tag run on the root
+        order unit's branch gate (-0.621 ns after               clock.
+        the tree).
+   ===  ============================================  ========  ============================================  ==========================  ======================

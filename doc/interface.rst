@@ -261,8 +261,9 @@ counted when the merge passes its command mark (section 5.4).
 
 Command words cross into the core clock through a four-word FIFO. An APPLY, a CLOSE and a header that
 counts an error are ordered commands, and each places a command mark (section 3.3). The mark of a
-command is placed at the fifth or sixth rising edge of ``clk`` after the edge of ``cmd_clk`` at which
-its last word was accepted, where the header is the last word of a packet with an error. The
+command is placed at the sixth rising edge of ``clk`` after the edge of ``cmd_clk`` at which its last
+word was accepted, or at the seventh where a synchronizer of the crossing resolves a cycle late. The
+header is the last word of a packet with an error. The
 command takes effect in the cycle in which the merge passes its mark: an APPLY copies the staged set,
 a CLOSE sets a pending close, and the errors are counted. An event granted in that cycle sees the
 effect. Every event accepted before the mark has then left the merge, and no later one has.
@@ -271,15 +272,15 @@ The decoder waits, taking no word, in two cases. Four marks of ordered commands 
 not yet passed, so the decoder waits while the commands decoded and not yet passed would fill them.
 The last word of a WINDOW, THRESH or CONTROL packet waits while an APPLY ahead of it has not taken
 effect, so that the APPLY copies the staged set as it stood at the APPLY. A command accepted while
-the decoder waits is marked at the fifth or sixth edge after the wait ends, counted as if it had
+the decoder waits is marked at the sixth or seventh edge after the wait ends, counted as if it had
 been accepted then.
 
 The effect of a command is therefore ordered by time against events accepted more than 32 core cycles
 before or after its last word was accepted at the command port, or after the end of a wait that held
 it. Within that window the order is free.
 
-When no earlier event waits in a lane and no close is pending, an ordered command has taken effect by
-the seventh rising edge of ``clk`` after its last word was accepted. Each earlier event still in a
+When no earlier event waits in a lane and no close is pending, an ordered command takes effect at the
+edge after its mark, the seventh or eighth rising edge of ``clk`` after its last word was accepted. Each earlier event still in a
 lane delays it by one cycle, up to ``6 x FIFO_DEPTH`` cycles, and each close ahead of its mark that the
 close hold holds, a frame start or a CLOSE, by up to 448 cycles. An ordered command ahead of it
 delays it as much as that command waits. While the decoder waits, the command FIFO fills and

@@ -12,12 +12,25 @@ entry of the ``bench`` list in ``design.json``. A run passes when its last line 
 ========
 
 The model is fed with the transfers that the bench sees at the ports. From the cycle in which
-each event was accepted it rebuilds the lane FIFOs and the merge exactly, as sections 3 and 4 of
-the specification give them. An event is a candidate one cycle after its accept. The eligible
-heads are the illegal ones and those of the oldest shot counted modulo 200 from ``ref``, and the
-grant searches upward from the lane after the last grant. A closing head waits out the 448-cycle
-hold, and an applied close command takes the merge slot. The merge order therefore decides which
-records survive a full event buffer in the model as it does in the design.
+each event was accepted it rebuilds the lane FIFOs, the segments and the merge exactly, as sections
+3 and 4 of the specification give them. Every accepted event carries the number of the segment in
+which it was accepted. A frame mark is placed at an edge that accepts a legal event below the port
+reference, after the other events of that edge, and a command mark is placed before every event of
+its edge. An event is a candidate one cycle after its accept if it belongs to the current segment.
+The eligible heads are the illegal candidates and the legal ones of the smallest shot, and the
+grant searches upward from the lane after the last grant. When the current segment has run out,
+one mark is passed and the next segment's heads are candidates in the same cycle. A closing head
+waits out the 448-cycle hold, and a pending close stops grants and passes until it is applied. The
+merge order therefore decides which records survive a full event buffer in the model as it does in
+the design.
+
+The model decodes a command word in the first core cycle after its acceptance and places the mark
+of an ordered command (APPLY, CLOSE, or a header that counts an error) five edges later. That is the
+sixth ``clk`` edge after the ``cmd_clk`` acceptance edge, and the specification also allows the
+seventh. The decoder waits while four ordered commands are decoded and not yet passed,
+and holds the last word of a WINDOW, THRESH or CONTROL packet while an APPLY ahead of it has not
+taken effect. An APPLY, the count of command errors and the pending close of a CLOSE take effect
+when the mark is passed. Port discard is off while an APPLY mark waits.
 
 Behind the merge the model implements the frame rules and the frame timeout, windowing and
 binning, the saturating histograms and beam totals, *m*, the threshold arithmetic with its
@@ -47,13 +60,15 @@ Band latency                           The first packet of a frame is accepted a
 ``dl_valid`` and ``dl_data``           Held unchanged until the packet is accepted
 ``ev_ready``                           Low in reset and for 384 to 420 cycles after ``rst_n``
                                        rises, then high exactly when the lane discards or its
-                                       FIFO holds fewer than ``FIFO_DEPTH`` (12) events
+                                       FIFO holds fewer than ``FIFO_DEPTH`` (8) events
 Lane accepts                           No accept in reset, during the clear or into a full FIFO
 ``cmd_ready``                          Low while either reset is asserted, and while ``clk``
                                        is stopped after ``rst_n`` rises, because the core side
                                        then still holds its synchronized reset
 Apply count                            Exact, except after an APPLY word that a reset may have
                                        lost in the crossing, where either count is accepted
+Frame without bands                    ``cut`` is 0 in the status of a frame with no band on
+                                       any beam
 Downlink silence                       A closed frame must start within 6,000 cycles
 =====================================  =========================================================
 
@@ -66,14 +81,16 @@ stimulus that misses its case fails the run with a ``stimulus:`` message.
 The specification leaves a few orders free, and the bench never depends on them.
 
 * Command words are sent in quiet gaps. Every lane queue and FIFO is empty and no event is
-  accepted for 100 core cycles before the first word and after the last, because the effect of a
-  command is ordered only outside 32 cycles of its last word.
+  accepted for 100 core cycles before the first word and after the last. The directed cases of
+  ``test=frames``, ``test=cmd`` and ``test=stall`` send commands while events wait in the lanes,
+  but no event is accepted at the edge before an ordered command's mark in the model or within 40
+  cycles after it, because the design may place the mark one edge later.
 * A close command is sent only after the hold of the previous close has ended, and the next
-  events wait for its own hold, because the cycle in which it is applied is known only to within
-  the crossing. The held close command of ``test=frames`` is the exception. It is decoded long
-  before the hold ends, so the cycle in which it applies is exact.
-* A lane whose port discard state changes at a frame open is offered no event for four cycles
-  after the open, and its ``ev_ready`` is not judged in that time.
+  events wait for its own hold. The held close commands of ``test=frames`` and of the directed
+  cases are the exception. They are decoded long before the hold ends, so the cycle in which they
+  apply is exact.
+* A lane whose port discard state changes at a frame open or at an APPLY mark is offered no event
+  for four cycles after the change, and its ``ev_ready`` is not judged in that time.
 * A reset is asserted just after a rising edge of ``clk`` and never while a command word is
   offered, and it stays low for 80 ns.
 * ``clk`` is stopped low for some core resets, from the first falling edge after the assertion
@@ -81,14 +98,16 @@ The specification leaves a few orders free, and the bench never depends on them.
   functional mode. ``test_mode`` is raised only for such a reset, and falls ten core cycles after
   ``clk`` restarts, once both reset synchronizers have settled.
 * Shots are presented in order across lanes, so that no event of shot *s* follows an accepted
-  event of shot *s* + 1.
+  event of shot *s* + 1 of the same frame. Every event of a frame is accepted at an earlier edge
+  than the first events of the next frame.
 
 At power-on both resets are pulsed twice. The first pulse brings the reset synchronizers out of
 their random start, and the second gives every flop an asserting reset edge, which a gate-level
 run from a random start needs. Nothing is judged before the second pulse.
 
-The model flags a command decoded within 40 cycles of a frame open or wrap, and an event offered
-on a settling lane, as a stimulus error.
+The model flags a command decoded within 40 cycles of a frame open or wrap, an event accepted
+against these margins of an ordered command's mark, and an event offered on a settling lane, as a
+stimulus error.
 
 4. Runs
 =======
@@ -120,30 +139,88 @@ Run                         Stimulus and checks                                 
                             through the reset. ``cmd_rst_n`` asserted 0 to 9 cycles
                             after an APPLY word, followed by a short frame. Last,
                             ``rst_n`` with ``clk`` stopped for five ``cmd_clk`` cycles
-                            after the release
+                            after the release. The lanes pause around the APPLY that
+                            follows the command reset in mid traffic
 ``test=overflow``           About 3,200 in-window events on four beams in one frame,     R1
                             and 400 illegal events that saturate ``merge_drops``
 ``test=frames``             A close command during the post-reset clear, lane 3          R2, R3,
                             disabled and enabled across frame opens during a return      R4, R5,
                             on all beams, window updates applied before and after a      S3
                             frame open, frame 2 opened on the histogram word of frame
-                            0's last write, a close command 100 cycles after a wrap
-                            with a wrap waiting at the hold end, a close command at
-                            the end of a frame followed by shot 0, and three short
-                            frames held by the close hold
+                            0's last write, a close command 100 or more cycles after
+                            a wrap with a wrap waiting at the hold end, a close
+                            command at the end of a frame followed by shot 0, and
+                            three short frames held by the close hold. Then the
+                            directed close-hold and frame-mark cases
 ``test=cmd``                Each reset after part of a multi-word packet, unknown        R6
                             types, wrong lengths, packets cut short by a header,
                             WINDOW for beams 6 and 7, a shift of 12, and 70 errors
                             that saturate ``cmd_errors`` across a command reset,
-                            each observed through the next frame
+                            each observed through the next frame. Then the
+                            directed command-order cases
 ``test=stall``              ``dl_ready`` low from shot 185 of frame 0, which fills the   R7, S2
                             event buffer, until after the close of frame 1, then low
                             in the middle of the event packets of frame 2 until frame
-                            3 closes, then at 40%
+                            3 closes, then at 40%. Then ``no_band_frames``
 ``test=saturation``         65,636 events in bin 100 of beam 2 and none elsewhere in     .
                             the beam, then ``boundaries`` on all six beams, with
                             555,592 events on beam 1 in one frame
 ==========================  ==========================================================  ==========
+
+The directed cases of the merge and the command order are listed below. Each starts from
+the reset configuration with ``dl_ready`` high, and each checks in the model that its stimulus
+gave the intended frames. The runs ``+test=close_stall``, ``+test=command_order``,
+``+test=frame_marks`` and ``+test=no_bands``, which are not in the bench list, run one group
+alone after the power-on reset, and ``+case=N`` selects the *N*-th case of a group in the order
+listed.
+
+==========================  ==========  ========================================  ========================================
+Case                        Run         Stimulus                                  Expected result
+==========================  ==========  ========================================  ========================================
+``close_behind_hold``       ``frames``  A wrap starts the hold, a CLOSE follows   The event waits in its lane. The CLOSE
+                                        25 cycles later, and a legal event 40     closes the wrap's frame with one record
+                                        cycles after the CLOSE's mark             at the end of the hold, and the event
+                                                                                  opens the next frame
+``close_without_frame``     ``frames``  A CLOSE closes a frame, a second CLOSE    Nothing is granted until the hold ends.
+                                        follows 56 cycles later with no frame     The second CLOSE has no effect, and the
+                                        open, then a legal event                  event opens a frame that stays open
+``timeout_behind_hold``     ``frames``  A timeout of 256 cycles. A wrap starts    The timeout closes the frame with one
+                                        the hold, the new frame's timeout is      record at the end of the hold, and the
+                                        pending from 257 cycles later, and a      event's own frame closes at the end of
+                                        legal event follows at 320                the next hold
+``illegal_behind_hold``     ``frames``  As ``close_behind_hold``, with 20         ``ev_ready`` of lane 3 falls once its
+                                        illegal events on lane 3                  FIFO is full, and the events count in
+                                                                                  the next frame's ``merge_drops``
+``eight_held_frames``       ``frames``  Eight frames back to back, each of one    Eight frames
+                                        event of shot 1, eight of shot 60 and
+                                        one of shot 61, every wrap but the first
+                                        held
+``falling_first_shots``     ``frames``  Three frames of first shots 151, 135 and  Five frames, including the two that
+                                        120 queued behind held wraps              start the hold
+``frames_after_close``      ``frames``  The first events of a frame (lanes 0 to   The two frames stay apart, and the
+                                        2, shot 50) at the edge before a held     illegal event counts in the first
+                                        CLOSE applies, and the next frame's
+                                        first event (lane 3, shot 10) with an
+                                        illegal event at the edge after
+``frames_after_timeout``    ``frames``  The same around a frame timeout of 512    The two frames stay apart
+                                        cycles
+``close_over_full_lanes``   ``cmd``     A shift of 8 on every beam and 40 events  Every event accepted before the CLOSE is
+                                        of shot 30 on every lane, so that every   in the frame that it closes
+                                        FIFO stays full. The lanes pause and a
+                                        CLOSE is sent
+``apply_behind_hold``       ``cmd``     A wrap starts the hold and the next       The held frame opens with the set before
+                                        frame's wrap (lane 3, shot 5) waits at    the APPLY. The frame after it has enable
+                                        its head. CONTROL (enable 0x37, guard     0x37 and guard 4, and still the old
+                                        4), APPLY and a WINDOW for beam 2 follow  window of beam 2
+                                        100 cycles after the wrap
+``close_after_block``       ``cmd``     2 x ``FIFO_DEPTH`` events of shot 150 on  One frame holds every shot-150 event,
+                                        every lane, a CLOSE 33 cycles after the   and shots 0 to 7 form the next one
+                                        last accept, then shots 0 to 7
+``no_band_frames``          ``stall``   K of 255 for every width, and 1, 2 and 3  No band, the status within 450 cycles of
+                                        events in every bin of every beam in      the close, and a ``cut`` of 0
+                                        three frames of one shot each, each
+                                        closed by the next one's first event
+==========================  ==========  ========================================  ========================================
 
 In ``test=saturation`` the beam total is 65,636, so *m* is 4,102 and the width-1 threshold is
 4,102 + (48 x 64) / 4 = 4,870 in Q.4. The saturated count gives 65,535 x 16, which is flagged,
@@ -218,10 +295,10 @@ Figure                      Meaning
 ``partial_end_ns``
 ==========================  ===================================================================
 
-The model applies a close command in the first core cycle after its last word was accepted at
-the command port, while the design applies it after the crossing. For such a frame both latency
-figures are therefore a few cycles high. A frame timeout is pending from cycle *g* + 256 x
-``timeout`` + 1 as specified, so the figure is exact for it.
+For a close command the model counts from its own mark, which may lie one edge from the
+design's, so both latency figures can be one cycle off for such a frame. A frame timeout is
+pending from cycle *g* + 256 x ``timeout`` + 1 as specified, and a wrap follows from the accepts,
+so the figures are exact for them.
 
 6. Mutants
 ==========
@@ -273,14 +350,17 @@ The following are not checked.
   idle window. The bench may not reach inside the design, and the own isolation check judges the
   branch clocks in the idle window alone.
 
-* The order of a command against events within 32 cycles and the exact point of a replay cut,
-  which the specification leaves free.
+* The order of an ordered command against events accepted at the edges next to its mark, which
+  the specification leaves to the sixth or seventh edge, and the exact point of a replay cut.
+* Port discard while an APPLY mark waits, because no run offers events on a lane disabled in
+  both sets at that time, and the decoder's wait with four ordered commands in flight, which
+  shows only in ``cmd_ready``.
 * The exact cycle of a frame timeout, because no run offers an event near it.
 * The status queue overflow, because no run stalls the downlink across more than one close.
 * An APPLY and a frame open in the same cycle.
 * Beam totals and *m* at saturation, which need over a million events in a frame, and frame
   numbers above 25.
-* A close command with no frame open followed by a close within 448 cycles, because the
-  specification does not say whether that close starts a hold.
-* ``FIFO_DEPTH`` other than 12. The model's ``FIFO_DEPTH`` must equal the design's, because the
-  ``ev_ready`` check is exact.
+* A close within 448 cycles after a close command that found no frame open.
+* ``FIFO_DEPTH`` other than 8 in sign-off. The model's ``FIFO_DEPTH`` must equal the design's,
+  because the ``ev_ready`` check is exact, so a build for another depth defines
+  ``TBS_FIFO_DEPTH`` and sets the design's parameter to match.

@@ -48,12 +48,13 @@ endef
         check-layout check-layout-bad check-clocktree check-clocktree-typ check-clocktree-fast \
         check-clocktree-bad check-clocktree-skew-bad check-clocktree-latency-bad \
         check-keepout check-keepout-bad check-topmetal2 check-topmetal2-bad \
-        check-utilization check-utilization-bad
+        check-utilization check-utilization-bad check-command-latency check-command-latency-bad
 
-checks: check-cells check-compare check-gating check-scan check-xcheck check-power check-isolation
+checks: check-cells check-compare check-gating check-scan check-xcheck check-power check-isolation \
+        check-command-latency
 
 checks-bad: check-cells-bad check-compare-bad check-gating-bad check-scan-bad check-xcheck-bad \
-            check-power-bad check-isolation-bad check-branch-clocks-bad
+            check-power-bad check-isolation-bad check-branch-clocks-bad check-command-latency-bad
 
 # ---------------------------------------------------------------- development netlist
 check-netlist:
@@ -105,6 +106,16 @@ check-xcheck:
 check-xcheck-bad:
 	$(call run_bad_check,xcheck_bad,$(CHECKS_PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --spoil \
 	  --work $(CHECKS_DIR)/xcheck_bad,^XCHECK FAIL: [0-9]+ unknown control outputs)
+
+# ---------------------------------------------------------------- command latency
+# The edges from an APPLY's last word to its mark and its effect, at 80 phases
+# of cmd_clk against clk, held to the Interface Specification, section 5.4.
+check-command-latency:
+	$(call run_check,command_latency,$(CHECKS_PYTHON) scripts/command_latency.py)
+
+check-command-latency-bad:
+	$(call run_bad_check,command_latency_bad,$(CHECKS_PYTHON) scripts/command_latency.py --effect-max 5 \
+	  --work $(CHECKS_DIR)/command_latency_bad,^LATENCY FAIL: effect at edge [0-9]+)
 
 # ---------------------------------------------------------------- power and isolation
 check-power:

@@ -5,8 +5,14 @@
 package tbs_model_pkg;
 
   // ---------------------------------------------------------------- sizes
+  // TBS_FIFO_DEPTH must be defined when the design is built with another
+  // FIFO_DEPTH, because the ev_ready check is exact.
+`ifdef TBS_FIFO_DEPTH
+  localparam int FIFO_DEPTH   = `TBS_FIFO_DEPTH;
+`else
+  localparam int FIFO_DEPTH   = 8;
+`endif
   localparam int LANES        = 6;
-  localparam int FIFO_DEPTH   = 12;
   localparam int HOLD_CYCLES  = 448;
   localparam int RECORDS      = 2048;
   localparam int BINS         = 256;
@@ -14,10 +20,19 @@ package tbs_model_pkg;
   localparam int SHOTS        = 200;
   localparam int BAND_LATENCY = 450;
 
-  // A lane whose port discard state changes at a frame open may act on
-  // the new state up to this many cycles late, so its ready is not
-  // judged and no event may be offered on it in that time.
+  // A lane whose port discard state changes at a frame open or at an
+  // APPLY's mark may act on the new state up to this many cycles late, so
+  // its ready is not judged and no event may be offered on it in that time.
   localparam int OPEN_SETTLE = 4;
+
+  // The model decodes a command word in the first core cycle after its
+  // acceptance and places the mark this many edges later, at the sixth edge
+  // after the cmd_clk acceptance edge. The design may also use the seventh,
+  // so no event may be accepted at the edge before the model's mark or
+  // within ORDER_MARGIN cycles after it.
+  localparam int MARK_DELAY   = 5;
+  localparam int ORDER_MARGIN = 40;
+  localparam int MARK_SLOTS   = 4;
 
   // ---------------------------------------------------------------- configuration set
   class tbs_config;
@@ -97,8 +112,9 @@ package tbs_model_pkg;
   // Queue methods stay inside the class, because Verilator 5.046 mishandles
   // queue methods called through an indexed array of handles.
   class tbs_lane;
-    bit [31:0] data     [$];
-    longint    accepted [$];
+    bit [31:0]   data     [$];
+    longint      accepted [$];
+    int unsigned segment  [$];
 
     function int unsigned size();
       return data.size();
@@ -108,9 +124,14 @@ package tbs_model_pkg;
       return data[0];
     endfunction
 
-    function void push(bit [31:0] word, longint t);
+    function int unsigned head_segment();
+      return segment[0];
+    endfunction
+
+    function void push(bit [31:0] word, longint t, int unsigned part);
       data.push_back(word);
       accepted.push_back(t);
+      segment.push_back(part);
     endfunction
 
     function void pop(output bit [31:0] word, output longint t);
@@ -118,12 +139,24 @@ package tbs_model_pkg;
       t = accepted[0];
       data.delete(0);
       accepted.delete(0);
+      segment.delete(0);
     endfunction
 
     function void flush();
       data.delete();
       accepted.delete();
+      segment.delete();
     endfunction
+  endclass
+
+  // ---------------------------------------------------------------- segment mark
+  class tbs_mark;
+    bit          command;
+    bit          apply;
+    bit          close;
+    bit          uncertain;
+    int unsigned errors;
+    longint      due;
   endclass
 
   // ---------------------------------------------------------------- arithmetic
@@ -181,8 +214,7 @@ package tbs_model_pkg;
     // lanes and merge
     tbs_lane     lane [LANES];
     int          last_grant;
-    bit          ref_valid;
-    int unsigned ref_shot;
+    int unsigned last_shot;
     bit          clearing;
     bit          pending_close;
     bit          have_close;
@@ -192,6 +224,20 @@ package tbs_model_pkg;
     bit          granted_now;
     bit          idle_with_work;
     bit          close_held;
+
+    // segments and marks
+    tbs_mark     marks [$];
+    tbs_mark     decoded [$];
+    int unsigned port_segment;
+    int unsigned merge_segment;
+    bit          port_ref_valid;
+    int unsigned port_ref_shot;
+    bit          frame_mark_passed;
+    int unsigned command_marks;
+    int unsigned applies_decoded;
+    int unsigned applies_placed;
+    longint      last_order;
+    longint      last_event;
 
     // frame being accumulated
     bit          frame_open;
@@ -210,6 +256,7 @@ package tbs_model_pkg;
     bit [31:0]   decode_header;
     int unsigned decode_length;
     int unsigned decode_count;
+    bit          decode_fault;
     bit [30:0]   decode_payload [8];
     bit [31:0]   inbox [$];
     bit          inbox_uncertain [$];
@@ -289,8 +336,7 @@ package tbs_model_pkg;
         lane_change[i] = -100;
       end
       last_grant = LANES - 1;
-      ref_valid = 0;
-      ref_shot = 0;
+      last_shot = 0;
       clearing = 1;
       pending_close = 0;
       have_close = 0;
@@ -312,10 +358,35 @@ package tbs_model_pkg;
       granted_now = 0;
       idle_with_work = 0;
       close_held = 0;
+      marks.delete();
+      decoded.delete();
+      port_segment = 0;
+      merge_segment = 0;
+      port_ref_valid = 0;
+      port_ref_shot = 0;
+      frame_mark_passed = 0;
+      command_marks = 0;
+      applies_decoded = 0;
+      applies_placed = 0;
+      last_order = -1000;
+      last_event = -1000;
     endfunction
 
+    // Words that wait for the decoder are in the command FIFO, which the
+    // command reset empties. An uncertain word stays, because the bench
+    // has already allowed for its loss.
     function void command_reset();
+      bit [31:0] kept [$];
       decoder_reset();
+      foreach (inbox[n])
+        if (inbox_uncertain[n])
+          kept.push_back(inbox[n]);
+      inbox.delete();
+      inbox_uncertain.delete();
+      foreach (kept[n]) begin
+        inbox.push_back(kept[n]);
+        inbox_uncertain.push_back(1'b1);
+      end
     endfunction
 
     function void decoder_reset();
@@ -323,6 +394,7 @@ package tbs_model_pkg;
       decode_header = '0;
       decode_length = 0;
       decode_count = 0;
+      decode_fault = 0;
     endfunction
 
     function void clear_done();
@@ -341,7 +413,18 @@ package tbs_model_pkg;
 
     // ---------------------------------------------------------------- lane state
     function bit lane_discard(int i);
-      return !applied.enable[i] && !frame_cfg.enable[i];
+      return !applied.enable[i] && !frame_cfg.enable[i] && applies_placed == 0;
+    endfunction
+
+    function void discard_state(output bit [5:0] state);
+      for (int i = 0; i < LANES; i++)
+        state[i] = lane_discard(i);
+    endfunction
+
+    function void note_discard_change(longint t, bit [5:0] earlier);
+      for (int i = 0; i < LANES; i++)
+        if (lane_discard(i) != earlier[i])
+          lane_change[i] = t;
     endfunction
 
     function bit lane_settling(int i, longint t);
@@ -392,145 +475,291 @@ package tbs_model_pkg;
         cmd_errors++;
     endfunction
 
-    function void decode(bit [31:0] word, bit uncertain);
+    function bit header_fault(bit [31:0] word);
+      case (word[30:27])
+        1:       return word[26:24] != 1 || word[2:0] >= LANES;
+        2:       return word[26:24] != 2;
+        3:       return word[26:24] != 1;
+        4, 5:    return word[26:24] != 0;
+        default: return 1;
+      endcase
+    endfunction
+
+    // A header's own fault and the packet that it cuts short are known when
+    // the header is decoded, so its one command mark carries both.
+    function void decode(longint t, bit [31:0] word, bit uncertain);
+      int unsigned errors;
+      int unsigned kind;
       if (word[31]) begin
-        if (decode_active)
-          count_error();
+        errors = decode_active ? 1 : 0;
         decode_active = 1;
         decode_header = word;
         decode_length = word[26:24];
         decode_count = 0;
+        decode_fault = header_fault(word);
+        if (decode_fault)
+          errors++;
+        kind = word[30:27];
         if (decode_length == 0)
-          finish_packet(uncertain);
+          decode_active = 0;
+        if (!decode_fault && kind == 4)
+          order_command(t, 1, 0, errors, uncertain);
+        else if (!decode_fault && kind == 5)
+          order_command(t, 0, 1, errors, 0);
+        else if (errors != 0)
+          order_command(t, 0, 0, errors, 0);
       end else if (decode_active) begin
         decode_payload[decode_count] = word[30:0];
         decode_count++;
-        if (decode_count == decode_length)
-          finish_packet(0);
+        if (decode_count == decode_length) begin
+          decode_active = 0;
+          if (!decode_fault)
+            write_staged();
+        end
       end
     endfunction
 
-    function void finish_packet(bit uncertain);
-      int unsigned kind;
+    // The last word of a WINDOW, THRESH or CONTROL packet waits for every
+    // APPLY ahead of it, and no word is taken while every mark is in use.
+    function bit decoder_waits(bit [31:0] word);
+      if (command_marks >= MARK_SLOTS)
+        return 1;
+      return !word[31] && decode_active && !decode_fault && decode_count + 1 == decode_length
+             && applies_decoded != 0;
+    endfunction
+
+    function void write_staged();
       int unsigned beam;
       int unsigned shift;
-      kind = decode_header[30:27];
-      decode_active = 0;
-      case (kind)
+      case (decode_header[30:27])
         1: begin
           beam = decode_header[2:0];
-          if (decode_length != 1 || beam >= LANES) begin
-            count_error();
-          end else begin
-            staged.start[beam] = decode_payload[0][20:0];
-            shift = decode_payload[0][24:21];
-            staged.shift[beam] = shift > 8 ? 4'd8 : shift[3:0];
-          end
+          staged.start[beam] = decode_payload[0][20:0];
+          shift = decode_payload[0][24:21];
+          staged.shift[beam] = shift > 8 ? 4'd8 : shift[3:0];
         end
         2: begin
-          if (decode_length != 2) begin
-            count_error();
-          end else begin
-            staged.k[0] = decode_payload[0][7:0];
-            staged.k[1] = decode_payload[0][15:8];
-            staged.k[2] = decode_payload[0][23:16];
-            staged.k[3] = decode_payload[1][7:0];
-            staged.k[4] = decode_payload[1][15:8];
-          end
+          staged.k[0] = decode_payload[0][7:0];
+          staged.k[1] = decode_payload[0][15:8];
+          staged.k[2] = decode_payload[0][23:16];
+          staged.k[3] = decode_payload[1][7:0];
+          staged.k[4] = decode_payload[1][15:8];
         end
         3: begin
-          if (decode_length != 1) begin
-            count_error();
-          end else begin
-            staged.enable  = decode_payload[0][5:0];
-            staged.guard   = decode_payload[0][9:6];
-            staged.timeout = decode_payload[0][25:10];
-          end
+          staged.enable  = decode_payload[0][5:0];
+          staged.guard   = decode_payload[0][9:6];
+          staged.timeout = decode_payload[0][25:10];
         end
-        4: begin
-          if (decode_length != 0) begin
-            count_error();
-          end else if (uncertain) begin
-            if (!staged.same(applied))
-              fail("stimulus: an uncertain APPLY must not change the applied set");
-            apply_slack++;
-          end else begin
-            applied.copy(staged);
-            apply_count++;
-          end
-        end
-        5: begin
-          if (decode_length != 0)
-            count_error();
-          else
-            pending_close = 1;
-        end
-        default: count_error();
+        default: ;
       endcase
     endfunction
 
+    // ---------------------------------------------------------------- marks
+    function void order_command(longint t, bit apply, bit close, int unsigned errors, bit uncertain);
+      tbs_mark mark;
+      mark = new();
+      mark.command = 1;
+      mark.apply = apply;
+      mark.close = close;
+      mark.errors = errors;
+      mark.uncertain = uncertain;
+      mark.due = t + MARK_DELAY;
+      decoded.push_back(mark);
+      command_marks++;
+      if (apply)
+        applies_decoded++;
+    endfunction
+
+    function void place_command_mark(longint t, tbs_mark mark);
+      bit [5:0] earlier;
+      discard_state(earlier);
+      marks.push_back(mark);
+      port_segment++;
+      last_order = t;
+      if (mark.close)
+        port_ref_valid = 0;
+      if (mark.apply)
+        applies_placed++;
+      note_discard_change(t, earlier);
+      if (last_event >= t - 1)
+        fail("stimulus: event accepted at the edge before an ordered command's mark");
+      if (verbose)
+        $display("%s %0d: command mark %0d (apply %0d close %0d errors %0d)", name, t, port_segment,
+                 mark.apply, mark.close, mark.errors);
+    endfunction
+
+    function void place_frame_mark(longint t);
+      tbs_mark mark;
+      mark = new();
+      mark.command = 0;
+      marks.push_back(mark);
+      port_segment++;
+      if (verbose)
+        $display("%s %0d: frame mark %0d", name, t, port_segment);
+    endfunction
+
+    function void pass_mark(longint t);
+      tbs_mark mark;
+      bit [5:0] earlier;
+      mark = marks.pop_front();
+      merge_segment++;
+      if (verbose)
+        $display("%s %0d: mark %0d passed", name, t, merge_segment);
+      if (!mark.command) begin
+        frame_mark_passed = 1;
+        return;
+      end
+      command_marks--;
+      for (int n = 0; n < int'(mark.errors); n++)
+        count_error();
+      if (mark.apply) begin
+        discard_state(earlier);
+        applies_decoded--;
+        applies_placed--;
+        if (mark.uncertain) begin
+          if (!staged.same(applied))
+            fail("stimulus: an uncertain APPLY must not change the applied set");
+          apply_slack++;
+        end else begin
+          applied.copy(staged);
+          apply_count++;
+        end
+        note_discard_change(t, earlier);
+      end
+      if (mark.close)
+        pending_close = 1;
+    endfunction
+
     // ---------------------------------------------------------------- cycle
-    // Grant of cycle t, then the accepts at edge t.
+    // Cycle t: the merge, then the marks and accepts at edge t.
     function void step(longint t, bit [5:0] accept, bit [191:0] data);
       bit [5:0] discard;
-      int       grant;
       cycle = t;
       granted_now = 0;
       idle_with_work = 0;
-      for (int i = 0; i < LANES; i++)
-        discard[i] = lane_discard(i);
-
-      // commands
-      while (inbox.size() > 0) begin
-        if (verbose)
-          $display("%s %0d: command word %h", name, t, inbox[0]);
-        decode(inbox[0], inbox_uncertain[0]);
-        inbox.delete(0);
-        inbox_uncertain.delete(0);
-        last_command = t;
-      end
+      discard_state(discard);
 
       // frame timeout
       if (frame_open && frame_cfg.timeout != 0 && t - last_legal > longint'(frame_cfg.timeout) * 256)
         pending_close = 1;
 
       // merge
-      if (!clearing) begin
-        if (pending_close && hold_active(t))
-          close_held = 1;
-        if (pending_close && !hold_active(t)) begin
-          apply_close(t);
-        end else begin
-          grant = pick_lane();
-          idle_with_work = occupancy() > 0;
-          if (grant >= 0) begin
-            if (would_close(grant) && hold_active(t)) begin
-              held_cycles++;
-              close_held = 1;
-            end else begin
-              merge_out(t, grant);
-              granted_now = 1;
-              idle_with_work = 0;
-            end
-          end
-        end
+      if (!clearing)
+        merge_cycle(t);
+
+      // command marks due at this edge
+      while (decoded.size() > 0 && decoded[0].due <= t)
+        place_command_mark(t, decoded.pop_front());
+
+      // command words
+      while (inbox.size() > 0 && !decoder_waits(inbox[0])) begin
+        if (verbose)
+          $display("%s %0d: command word %h", name, t, inbox[0]);
+        decode(t, inbox[0], inbox_uncertain[0]);
+        inbox.delete(0);
+        inbox_uncertain.delete(0);
+        last_command = t;
       end
 
       // port accepts
+      port_accept(t, accept, data, discard);
+    endfunction
+
+    // At most one mark is passed in a cycle, and the next segment's heads
+    // are candidates in that cycle. A close pending or set in the cycle
+    // stops both until it is applied.
+    function void merge_cycle(longint t);
+      int grant;
+      if (!pending_close && marks.size() > 0 && !any_candidate())
+        pass_mark(t);
+      if (pending_close) begin
+        if (hold_active(t)) begin
+          close_held = 1;
+          idle_with_work = occupancy() > 0;
+        end else begin
+          apply_close(t);
+        end
+        return;
+      end
+      grant = pick_lane();
+      if (grant >= 0) begin
+        if (would_close(grant) && hold_active(t)) begin
+          held_cycles++;
+          close_held = 1;
+          idle_with_work = 1;
+        end else begin
+          merge_out(t, grant);
+          granted_now = 1;
+        end
+      end else begin
+        idle_with_work = occupancy() > 0;
+      end
+    endfunction
+
+    function void port_accept(longint t, bit [5:0] accept, bit [191:0] data, bit [5:0] discard);
+      bit [31:0]   word;
+      bit          taken;
+      bit          any_legal;
+      int unsigned low;
+      int unsigned high;
+      int unsigned below;
+      int unsigned before_mark;
+      taken = 0;
+      any_legal = 0;
+      low = SHOTS;
+      high = 0;
       for (int i = 0; i < LANES; i++) begin
-        if (accept[i]) begin
-          if (clearing)
-            fail($sformatf("lane %0d accepted an event during the post-reset clear", i));
-          else if (lane_settling(i, t))
-            fail($sformatf("stimulus: lane %0d offered while its discard state settles", i));
-          if (discard[i]) begin
-            discarded_events++;
-          end else begin
-            if (lane[i].size() >= FIFO_DEPTH)
-              fail($sformatf("lane %0d accepted into a full FIFO", i));
-            lane[i].push(data[32*i +: 32], t);
-            accepted_events++;
-          end
+        if (!accept[i])
+          continue;
+        if (clearing)
+          fail($sformatf("lane %0d accepted an event during the post-reset clear", i));
+        else if (lane_settling(i, t))
+          fail($sformatf("stimulus: lane %0d offered while its discard state settles", i));
+        if (discard[i])
+          continue;
+        word = data[32*i +: 32];
+        taken = 1;
+        if (legal(word, i)) begin
+          any_legal = 1;
+          if (word[28:21] < low)
+            low = word[28:21];
+          if (word[28:21] > high)
+            high = word[28:21];
+        end
+      end
+      if (taken) begin
+        last_event = t;
+        if (t - last_order < ORDER_MARGIN)
+          fail($sformatf("stimulus: event accepted within %0d cycles of an ordered command's mark (%0d)",
+                         ORDER_MARGIN, last_order));
+      end
+
+      // A frame mark follows any command mark of this edge and the other
+      // events of the edge, and lies before its legal events below the
+      // port reference.
+      before_mark = port_segment;
+      below = port_ref_valid ? port_ref_shot : 0;
+      if (any_legal) begin
+        if (port_ref_valid && low < port_ref_shot)
+          place_frame_mark(t);
+        port_ref_valid = 1;
+        port_ref_shot = high;
+      end
+
+      for (int i = 0; i < LANES; i++) begin
+        if (!accept[i])
+          continue;
+        if (discard[i]) begin
+          discarded_events++;
+        end else begin
+          if (lane[i].size() >= FIFO_DEPTH)
+            fail($sformatf("lane %0d accepted into a full FIFO", i));
+          word = data[32*i +: 32];
+          if (legal(word, i) && word[28:21] < below)
+            lane[i].push(word, t, port_segment);
+          else
+            lane[i].push(word, t, before_mark);
+          accepted_events++;
         end
       end
     endfunction
@@ -539,40 +768,42 @@ package tbs_model_pkg;
       return event_word[31:29] == i && event_word[28:21] < SHOTS;
     endfunction
 
+    function bit candidate(int i);
+      return lane[i].size() != 0 && lane[i].head_segment() == merge_segment;
+    endfunction
+
+    function bit any_candidate();
+      for (int i = 0; i < LANES; i++)
+        if (candidate(i))
+          return 1;
+      return 0;
+    endfunction
+
     function int pick_lane();
       int unsigned best;
-      int unsigned distance;
       bit [31:0]   head;
       int          lane_index;
-      best = 1000;
+      best = SHOTS;
       for (int i = 0; i < LANES; i++) begin
-        if (lane[i].size() == 0)
+        if (!candidate(i))
           continue;
         head = lane[i].head();
-        if (!legal(head, i))
-          continue;
-        distance = ref_valid ? (head[28:21] + SHOTS - ref_shot) % SHOTS : head[28:21];
-        if (distance < best)
-          best = distance;
+        if (legal(head, i) && head[28:21] < best)
+          best = head[28:21];
       end
       for (int step_count = 1; step_count <= LANES; step_count++) begin
         lane_index = (last_grant + step_count) % LANES;
-        if (lane[lane_index].size() == 0)
+        if (!candidate(lane_index))
           continue;
         head = lane[lane_index].head();
-        if (!legal(head, lane_index))
-          return lane_index;
-        distance = ref_valid ? (head[28:21] + SHOTS - ref_shot) % SHOTS : head[28:21];
-        if (distance == best)
+        if (!legal(head, lane_index) || head[28:21] == best)
           return lane_index;
       end
       return -1;
     endfunction
 
     function bit would_close(int i);
-      bit [31:0] head;
-      head = lane[i].head();
-      return legal(head, i) && ref_valid && head[28:21] < ref_shot;
+      return legal(lane[i].head(), i) && frame_mark_passed && frame_open;
     endfunction
 
     // ---------------------------------------------------------------- merge output
@@ -588,7 +819,7 @@ package tbs_model_pkg;
         count_drop();
         return;
       end
-      if (ref_valid && shot < ref_shot) begin
+      if (frame_mark_passed && frame_open) begin
         if (t - last_command < 40)
           fail("stimulus: frame wrap within 40 cycles of a command");
         close_frame(t, accepted);
@@ -596,8 +827,8 @@ package tbs_model_pkg;
       end else if (!frame_open) begin
         open_frame(t);
       end
-      ref_shot = shot;
-      ref_valid = 1;
+      frame_mark_passed = 0;
+      last_shot = shot;
       last_legal = t;
       if (!frame_cfg.enable[i]) begin
         count_drop();
@@ -634,9 +865,8 @@ package tbs_model_pkg;
 
     // ---------------------------------------------------------------- frames
     function void open_frame(longint t);
-      for (int i = 0; i < LANES; i++)
-        if (lane_discard(i) != !applied.enable[i])
-          lane_change[i] = t;
+      bit [5:0] earlier;
+      discard_state(earlier);
       frame_cfg.copy(applied);
       frame_apply_count = apply_count;
       frame_apply_slack = apply_slack;
@@ -647,16 +877,15 @@ package tbs_model_pkg;
       next_number++;
       last_legal = t;
       clear_frame();
+      note_discard_change(t, earlier);
       if (t - last_command < 40)
         fail($sformatf("stimulus: frame open within 40 cycles of a command (%0d)", last_command));
     endfunction
 
     function void apply_close(longint t);
       pending_close = 0;
-      ref_valid = 0;
-      if (frame_open) begin
+      if (frame_open)
         close_frame(t, t);
-      end
       close_held = 0;
     endfunction
 
@@ -881,6 +1110,8 @@ package tbs_model_pkg;
           if (seen !== expected)
             packet_fail($sformatf("frame %0d status: expected %h seen %h (cut field free)", frame.number,
                            expected, seen));
+          if (frame.bands.size() == 0 && cut != 0)
+            packet_fail($sformatf("frame %0d: no band on any beam, but cut %0d", frame.number, cut));
           sent = 0;
           foreach (frame.records[e])
             if (frame.records[e] + cut < frame.stored)

@@ -110,9 +110,10 @@ module tbs_tb;
   event        tick;
 
   // lanes
-  bit [5:0]    presented  = '0;
-  int unsigned gap_pct    = 0;
-  int unsigned epoch_next = 0;
+  bit [5:0]    presented    = '0;
+  bit          lanes_paused = 1'b0;
+  int unsigned gap_pct      = 0;
+  int unsigned epoch_next   = 0;
 
   // downlink
   int unsigned dl_mode    = 0;
@@ -276,9 +277,9 @@ module tbs_tb;
       if (presented[i])
         data[32*i +: 32] = source[i].head_word();
     end
-    ev_valid = presented;
+    ev_valid = lanes_paused ? 6'b0 : presented;
     ev_data = data;
-    accept = presented & ev_ready;
+    accept = ev_valid & ev_ready;
 
     // downlink
     if (dl_waiting && (dl_valid !== 1'b1 || dl_data !== dl_last))
@@ -443,6 +444,22 @@ module tbs_tb;
     offer_words();
     wait_words();
     wait_cycles(2);
+  endtask
+
+  // Events may follow ordered commands once their marks are placed and
+  // ORDER_MARGIN cycles old.
+  task automatic wait_marked();
+    wait_words();
+    while (model.inbox.size() != 0 || model.decoded.size() != 0)
+      @(tick);
+    while (cycle < model.last_order + ORDER_MARGIN)
+      @(tick);
+  endtask
+
+  task automatic wait_ordered();
+    wait_marked();
+    while (model.command_marks != 0)
+      @(tick);
   endtask
 
   // A close command is sent only after the hold of the previous close, and
@@ -1104,8 +1121,14 @@ module tbs_tb;
     gap_pct = 10;
     queue_shots(0, 199, 6'h3F, 1, 2);
     wait_cycles(400);
+
+    // the lanes pause while the APPLY word waits for the reset, so that no
+    // event meets its mark
     put_apply();
+    lanes_paused = 1'b1;
     pulse_reset(0, 1, -1, 1);
+    wait_ordered();
+    lanes_paused = 1'b0;
     queue_shots(0, 80, 6'h3F, 1, 2);
     close_frame();
     drain();
@@ -1272,11 +1295,14 @@ module tbs_tb;
     wait_closes(2);
     wrap_cycle = model.last_close;
 
-    // close command 100 cycles after the wrap, with a wrap waiting at the hold end
+    // close command at least 100 cycles after the wrap, once frame 2's events
+    // are in, with a wrap waiting at the hold end
+    wait_sources_empty();
     while (cycle < wrap_cycle + 100)
       @(tick);
     put_close();
     send_words();
+    wait_ordered();
     profile(20, 2, 60);
     queue_shots(0, 199, 6'h3F, 1, 2);
     wait_closes(3);
@@ -1304,6 +1330,9 @@ module tbs_tb;
       queue_shots(0, 2, 6'h3F, 2, 4);
     close_frame();
     drain();
+
+    close_stall_cases();
+    frame_mark_cases();
     print_latency();
   endtask
 
@@ -1401,6 +1430,8 @@ module tbs_tb;
     wait_cycles(100);
     short_frame(20);
     short_frame(10);
+
+    command_order_cases();
     print_latency();
   endtask
 
@@ -1421,7 +1452,7 @@ module tbs_tb;
     queue_shots(0, 199, 6'h3F, 2, 4);
     queue_shots(0, 60, 6'h3F, 1, 3);
     queue_shots(0, 199, 6'h3F, 1, 3);
-    while (model.closes == 0 && !(model.frame_open && model.ref_shot >= 185))
+    while (model.closes == 0 && !(model.frame_open && model.last_shot >= 185))
       @(tick);
     dl_mode = 2;
     wait_closes(2);
@@ -1444,6 +1475,8 @@ module tbs_tb;
     wait_sources_empty();
     close_frame();
     drain();
+
+    no_band_frames();
     print_latency();
   endtask
 
@@ -1475,6 +1508,447 @@ module tbs_tb;
     print_latency();
   endtask
 
+  // ---------------------------------------------------------------- directed helpers
+  // +case=N runs only case N of a directed run with several cases.
+  function automatic bit run_case(int number);
+    int selected;
+    if (!$value$plusargs("case=%d", selected))
+      selected = 0;
+    return selected == 0 || selected == number;
+  endfunction
+
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      @(tick);
+  endtask
+
+  // Two shot-80 events on lane 0, then a wrap on lane 1 that starts a hold.
+  task automatic short_wrap(output longint wrap);
+    int unsigned count;
+    settle_hold();
+    count = model.closes;
+    queue_word(0, event_at(0, 80, 20));
+    queue_word(0, event_at(0, 80, 21));
+    epoch_next++;
+    queue_word(1, event_at(1, 10, 30));
+    epoch_next++;
+    wait_closes(count + 1);
+    wrap = model.last_close;
+  endtask
+
+  task automatic close_at(longint when);
+    wait_until(when);
+    put_close();
+    send_words();
+    wait_ordered();
+  endtask
+
+  // ---------------------------------------------------------------- close pending
+  task automatic close_behind_hold();
+    longint      wrap;
+    int unsigned count;
+    short_wrap(wrap);
+    count = model.closes;
+    close_at(wrap + 25);
+    queue_word(2, event_at(2, 40, 50));
+    epoch_next++;
+    wait_closes(count + 1);
+    if (model.last_close != wrap + HOLD_CYCLES || model.last_closed.stored != 1)
+      bench_fail("stimulus: the held close command did not close the wrap frame alone");
+    close_frame();
+  endtask
+
+  task automatic close_without_frame();
+    longint      first;
+    int unsigned count;
+    settle_hold();
+    queue_shots(0, 3, 6'h3F, 1, 2);
+    quiet();
+    count = model.closes;
+    put_close();
+    send_words();
+    wait_closes(count + 1);
+    first = model.last_close;
+    close_at(first + 56);
+    queue_word(2, event_at(2, 40, 60));
+    epoch_next++;
+    wait_until(first + HOLD_CYCLES + 20);
+    if (model.closes != count + 1 || !model.frame_open)
+      bench_fail("stimulus: the close command with no frame open closed a frame");
+    queue_shots(41, 60, 6'h3F, 1, 2);
+    close_frame();
+  endtask
+
+  task automatic timeout_behind_hold();
+    longint      wrap;
+    int unsigned count;
+    put_control(6'h3F, 1, 1);
+    put_apply();
+    issue();
+    short_wrap(wrap);
+    count = model.closes;
+    wait_until(wrap + 320);
+    queue_word(2, event_at(2, 51, 70));
+    epoch_next++;
+    wait_closes(count + 2);
+    if (model.last_close != wrap + 2 * HOLD_CYCLES || model.last_closed.stored != 1)
+      bench_fail("stimulus: the held timeouts did not close two frames of one record");
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+  endtask
+
+  task automatic illegal_behind_hold();
+    longint      wrap;
+    int unsigned count;
+    short_wrap(wrap);
+    count = model.closes;
+    close_at(wrap + 25);
+    for (int n = 0; n < 20; n++)
+      queue_word(3, {3'd3, 8'(200 + n), 21'(n)});
+    epoch_next++;
+    wait_closes(count + 1);
+    if (model.last_close != wrap + HOLD_CYCLES || model.last_closed.merge_drops != 0)
+      bench_fail("stimulus: illegal events left the merge before the held close");
+    queue_shots(0, 3, 6'h3F, 1, 2);
+    close_frame();
+  endtask
+
+  // Directed cases start from the reset configuration.
+  task automatic directed_setup(int cycles);
+    cycle_limit = cycle + cycles;
+    gap_pct = 0;
+    dl_mode = 0;
+    gen_illegal_pct = 0;
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 0, 0);
+    put_thresh(8'h30, 8'h30, 8'h30, 8'h30, 8'h30);
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+  endtask
+
+  task automatic close_stall_cases();
+    directed_setup(20000);
+    if (run_case(1))
+      close_behind_hold();
+    if (run_case(2))
+      close_without_frame();
+    if (run_case(3))
+      timeout_behind_hold();
+    if (run_case(4))
+      illegal_behind_hold();
+    drain();
+  endtask
+
+  task automatic test_close_stall();
+    startup();
+    close_stall_cases();
+    print_latency();
+  endtask
+
+  // ---------------------------------------------------------------- command order
+  task automatic close_over_full_lanes();
+    int unsigned count;
+    int unsigned accepted_first;
+    int unsigned accepted_before;
+    int unsigned waiting;
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 20000 + 3000 * b, 8);
+    put_apply();
+    issue();
+    accepted_first = model.accepted_events;
+    for (int n = 0; n < 40; n++)
+      for (int i = 0; i < LANES; i++)
+        queue_word(i, event_at(i, 30, 100 + n));
+    epoch_next++;
+    while (model.accepted_events == accepted_first)
+      @(tick);
+    wait_cycles(150);
+    lanes_paused = 1'b1;
+    count = model.closes;
+    accepted_before = model.accepted_events - accepted_first;
+    put_close();
+    send_words();
+    waiting = model.occupancy();
+    wait_ordered();
+    lanes_paused = 1'b0;
+    wait_closes(count + 1);
+    if (waiting < LANES * FIFO_DEPTH / 2 || model.last_closed.stored != accepted_before)
+      bench_fail($sformatf("stimulus: close over full lanes found %0d waiting and stored %0d of %0d",
+                           waiting, model.last_closed.stored, accepted_before));
+    queue_shots(31, 40, 6'h3F, 1, 2);
+    close_frame();
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 0, 0);
+    put_apply();
+    issue();
+  endtask
+
+  task automatic apply_behind_hold();
+    longint      wrap;
+    int unsigned count;
+    count = model.closes;
+    short_wrap(wrap);
+    queue_word(3, event_at(3, 5, 40));
+    epoch_next++;
+    wait_until(wrap + 100);
+
+    // the window packet's last word waits until the apply has taken effect
+    put_control(6'h37, 4, 0);
+    put_apply();
+    put_window(2, 5000, 1);
+    send_words();
+    while (model.decoded.size() != 0)
+      @(tick);
+    wait_until(model.last_order + ORDER_MARGIN);
+    queue_shots(6, 20, 6'h3F, 1, 2);
+    wait_closes(count + 2);
+    if (model.last_close != wrap + HOLD_CYCLES || model.frame_cfg.enable != 6'h3F || model.frame_cfg.guard != 1)
+      bench_fail("stimulus: the held wrap did not open its frame with the set before the apply");
+    close_frame();
+    open_frame_with(0, 0, 20);
+    if (model.frame_cfg.guard != 4 || model.frame_cfg.start[2] != 0)
+      bench_fail("stimulus: the frame after the apply did not take the set as it stood at the apply");
+    queue_shots(1, 10, 6'h37, 1, 2);
+    close_frame();
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+  endtask
+
+  // The close word is accepted 33 cycles after the last event of the block.
+  // Below a depth of 6 the block has then left the lanes, so the case only
+  // checks the order at greater depths.
+  task automatic close_after_block();
+    longint      last;
+    int unsigned count;
+    int unsigned waiting;
+    queue_shots(100, 110, 6'h3F, 1, 1);
+    for (int i = 0; i < LANES; i++)
+      for (int n = 0; n < 2 * FIFO_DEPTH; n++)
+        queue_word(i, event_at(i, 150, 60 + n));
+    epoch_next++;
+    wait_sources_empty();
+    last = cycle;
+    count = model.closes;
+    wait_until(last + 33);
+    put_close();
+    send_words();
+    waiting = model.occupancy();
+    wait_ordered();
+    wait_closes(count + 1);
+    if ((FIFO_DEPTH >= 6 && waiting == 0) || model.frame_open)
+      bench_fail($sformatf("stimulus: the close after the shot-150 block found %0d events waiting", waiting));
+    queue_shots(0, 7, 6'h3F, 1, 1);
+    close_frame();
+    if (model.closes != count + 2)
+      bench_fail("stimulus: the shot-150 block and the next frame did not give two frames");
+  endtask
+
+  task automatic command_order_cases();
+    directed_setup(20000);
+    if (run_case(1))
+      close_over_full_lanes();
+    if (run_case(2))
+      apply_behind_hold();
+    if (run_case(3))
+      close_after_block();
+    drain();
+  endtask
+
+  task automatic test_command_order();
+    startup();
+    command_order_cases();
+    print_latency();
+  endtask
+
+  // ---------------------------------------------------------------- frames that meet in the lanes
+  task automatic eight_held_frames();
+    int unsigned count;
+    int          lane;
+    count = model.closes;
+    for (int frame = 0; frame < 8; frame++) begin
+      queue_word(frame % LANES, event_at(frame % LANES, 1, 10 + frame));
+      epoch_next++;
+      for (int n = 0; n < 8; n++) begin
+        lane = (frame + 1 + n % 5) % LANES;
+        queue_word(lane, event_at(lane, 60, 40 + n));
+      end
+      epoch_next++;
+      lane = (frame + 3) % LANES;
+      queue_word(lane, event_at(lane, 61, 100));
+      epoch_next++;
+    end
+    close_frame();
+    if (model.closes != count + 8)
+      bench_fail($sformatf("stimulus: eight frames back to back gave %0d", model.closes - count));
+  endtask
+
+  // Frames of shots 160 to 165, 151 to 153, 135 to 136 and 120 to 121, the
+  // first of them opened by a wrap that starts the hold.
+  task automatic falling_first_shots();
+    int unsigned count;
+    settle_hold();
+    count = model.closes;
+    queue_word(0, event_at(0, 100, 20));
+    epoch_next++;
+    queue_word(1, event_at(1, 90, 20));
+    epoch_next++;
+    for (int shot = 160; shot <= 165; shot++) begin
+      queue_word(2 + shot % 2, event_at(2 + shot % 2, shot, 30));
+      epoch_next++;
+    end
+    for (int shot = 151; shot <= 153; shot++) begin
+      queue_word(shot % 2, event_at(shot % 2, shot, 40));
+      epoch_next++;
+    end
+    for (int shot = 135; shot <= 136; shot++) begin
+      queue_word(2 + shot % 2, event_at(2 + shot % 2, shot, 50));
+      epoch_next++;
+    end
+    for (int shot = 120; shot <= 121; shot++) begin
+      queue_word(4 + shot % 2, event_at(4 + shot % 2, shot, 60));
+      epoch_next++;
+    end
+    close_frame();
+    if (model.closes != count + 5)
+      bench_fail($sformatf("stimulus: the held frames gave %0d closes, not 5", model.closes - count));
+  endtask
+
+  // The first events of a frame are accepted at the edge before a held close
+  // command applies, and the next frame's first event at the edge after,
+  // together with an illegal event that stays in the frame before.
+  task automatic frames_after_close();
+    longint      wrap;
+    longint      accept_first;
+    longint      accept_next;
+    int unsigned count;
+    short_wrap(wrap);
+    count = model.closes;
+    close_at(wrap + 60);
+    for (int i = 0; i < 3; i++)
+      source[i].push(event_at(i, 50, 70 + i), epoch_next, wrap + HOLD_CYCLES - 1);
+    epoch_next++;
+    source[3].push(event_at(3, 10, 80), epoch_next, wrap + HOLD_CYCLES);
+    source[4].push({3'd4, 8'd210, 21'd0}, epoch_next, wrap + HOLD_CYCLES);
+    epoch_next++;
+    while (source[0].size() != 0)
+      @(tick);
+    accept_first = cycle;
+    while (source[3].size() != 0 || source[4].size() != 0)
+      @(tick);
+    accept_next = cycle;
+    wait_closes(count + 2);
+    if (accept_first != wrap + HOLD_CYCLES - 1 || accept_next != wrap + HOLD_CYCLES
+        || model.last_closed.stored != 3 || model.last_closed.merge_drops != 1)
+      bench_fail($sformatf("stimulus: events accepted %0d and %0d cycles after the wrap gave a frame of %0d",
+                           accept_first - wrap, accept_next - wrap, model.last_closed.stored));
+    close_frame();
+  endtask
+
+  // The same after a frame timeout, whose cycle does not depend on a frame
+  // mark. A timeout of 512 cycles keeps the second frame's own timeout
+  // behind the hold.
+  task automatic frames_after_timeout();
+    longint      due;
+    longint      accept_first;
+    longint      accept_next;
+    int unsigned count;
+    put_control(6'h3F, 1, 2);
+    put_apply();
+    issue();
+    settle_hold();
+    count = model.closes;
+    queue_word(0, event_at(0, 80, 20));
+    epoch_next++;
+    while (!model.frame_open)
+      @(tick);
+    due = model.last_legal + 2 * 256 + 1;
+    for (int i = 0; i < 3; i++)
+      source[i].push(event_at(i, 90, 70 + i), epoch_next, due - 1);
+    epoch_next++;
+    source[3].push(event_at(3, 10, 80), epoch_next, due);
+    epoch_next++;
+    while (source[0].size() != 0)
+      @(tick);
+    accept_first = cycle;
+    while (source[3].size() != 0)
+      @(tick);
+    accept_next = cycle;
+    wait_closes(count + 2);
+    if (accept_first != due - 1 || accept_next != due || model.last_close != due + HOLD_CYCLES
+        || model.last_closed.stored != 3)
+      bench_fail($sformatf("stimulus: events accepted %0d and %0d cycles after the timeout gave a frame of %0d",
+                           accept_first - due, accept_next - due, model.last_closed.stored));
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+    wait_closes(count + 3);
+  endtask
+
+  task automatic frame_mark_cases();
+    directed_setup(30000);
+    if (run_case(1))
+      eight_held_frames();
+    if (run_case(2))
+      falling_first_shots();
+    if (run_case(3))
+      frames_after_close();
+    if (run_case(4))
+      frames_after_timeout();
+    drain();
+  endtask
+
+  task automatic test_frame_marks();
+    startup();
+    frame_mark_cases();
+    print_latency();
+  endtask
+
+  // ---------------------------------------------------------------- frames without bands
+  // With K at 255 and equal counts in every bin no window is flagged. Each
+  // frame opens with one event on empty lanes, so that the merge never
+  // backs up at a frame mark.
+  task automatic no_band_frames();
+    int unsigned count;
+    directed_setup(30000);
+    put_thresh(255, 255, 255, 255, 255);
+    put_apply();
+    issue();
+    count = model.closes;
+    for (int frame = 0; frame < 3; frame++) begin
+      queue_word(0, event_at(0, 9 - frame, 0));
+      epoch_next++;
+      quiet();
+      for (int i = 0; i < LANES; i++)
+        for (int n = 0; n <= frame; n++)
+          for (int bin = 0; bin < BINS; bin++)
+            if (i != 0 || n != 0 || bin != 0)
+              queue_word(i, event_at(i, 9 - frame, bin));
+      epoch_next++;
+      quiet();
+      if (frame > 0)
+        for (int b = 0; b < LANES; b++)
+          if (model.last_closed.band_count[b] != 0)
+            bench_fail($sformatf("stimulus: frame %0d has a band on beam %0d", frame - 1, b));
+    end
+    queue_word(0, event_at(0, 0, 128));
+    epoch_next++;
+    wait_closes(count + 3);
+    for (int b = 0; b < LANES; b++)
+      if (model.last_closed.band_count[b] != 0)
+        bench_fail($sformatf("stimulus: frame 2 has a band on beam %0d", b));
+    close_frame();
+    drain();
+  endtask
+
+  task automatic test_no_bands();
+    startup();
+    no_band_frames();
+    print_latency();
+  endtask
+
   // ---------------------------------------------------------------- run
   initial begin
     real value;
@@ -1498,16 +1972,20 @@ module tbs_tb;
     end
     configured = 1'b1;
     case (test_name)
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "partial":    test_partial();
-      "random":     test_random();
-      "resets":     test_resets();
-      "overflow":   test_overflow();
-      "frames":     test_frames();
-      "cmd":        test_cmd();
-      "stall":      test_stall();
-      "saturation": test_saturation();
+      "workload":      test_workload();
+      "idle":          test_idle();
+      "partial":       test_partial();
+      "random":        test_random();
+      "resets":        test_resets();
+      "overflow":      test_overflow();
+      "frames":        test_frames();
+      "cmd":           test_cmd();
+      "stall":         test_stall();
+      "saturation":    test_saturation();
+      "close_stall":   test_close_stall();
+      "command_order": test_command_order();
+      "frame_marks":   test_frame_marks();
+      "no_bands":      test_no_bands();
       default: begin
         model = new(test_name);
         bench_fail($sformatf("unknown test %s", test_name));
