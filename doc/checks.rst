@@ -85,25 +85,28 @@ Table 2 gives what each check measures and its pass criterion.
 
 .. table:: Table 2. Checks
 
-   =====================  ===============================  =========================================
-   Target                 Measures                         Passes when
-   =====================  ===============================  =========================================
-   ``check-cells``        generated models against         no output differs
-                          Liberty
-   ``check-compare``      netlist with the models against  no output differs, at least 20 packets
-                          the RTL
-   ``check-gating``       flops whose clock passes a       at least 90% gated, every clock traced
-                          clock gate                       to a port
-   ``check-scan``         length and order of every chain  every chain equals the stitching record
-   ``check-xcheck``       unknown control outputs after    none, and a status packet was seen
-                          reset
-   ``check-power``        standard-cell power at idle,     idle at most 15% and partial load at
-                          partial and full load            most 40% of full load
-   ``check-isolation``    toggles of the search datapath   none in either window, and no branch
-                          outside a search, and of the     clock toggles at idle
-                          branch clocks at idle
-   ``checks``             all of the above
-   =====================  ===============================  =========================================
+   =========================  ===============================  =========================================
+   Target                     Measures                         Passes when
+   =========================  ===============================  =========================================
+   ``check-cells``            generated models against         no output differs
+                              Liberty
+   ``check-compare``          netlist with the models against  no output differs, at least 20 packets
+                              the RTL
+   ``check-gating``           flops whose clock passes a       at least 90% gated, every clock traced
+                              clock gate                       to a port
+   ``check-scan``             length and order of every chain  every chain equals the stitching record
+   ``check-xcheck``           unknown control outputs after    none, and a status packet was seen
+                              reset
+   ``check-power``            standard-cell power at idle,     idle at most 15% and partial load at
+                              partial and full load            most 40% of full load
+   ``check-isolation``        toggles of the search datapath   none in either window, and no branch
+                              outside a search, and of the     clock toggles at idle
+                              branch clocks at idle
+   ``check-command-latency``  clock edges from an APPLY's      mark at edge 6 or 7 and effect by edge 8
+                              last word to its mark and its    for each of at least 60 commands
+                              effect, on the RTL
+   ``checks``                 all of the above
+   =========================  ===============================  =========================================
 
 3.1 Clock gating
 ----------------
@@ -195,9 +198,9 @@ The idle window also holds the branch clocks to the Fecamp-TBS Design Plan, sect
 stops every gated clock until the first event, command word or command reset. The branch clock
 gates are found by cell type and instance name. They are the gates of the six lane FIFOs
 (``lane_fifo[i].u_fifo.u_branch_gate.u_cell``), of the two histogram banks
-(``u_hist.bank_path[i].u_bank_gate.u_cell``) and the ``u_branch_gate.u_cell`` of the merge,
-window, event buffer, search, band, replay, downlink, command decoder, configuration and frame
-control, 18 in all. Each must be a clock gate whose clock comes from a port through buffers and
+(``u_hist.bank_path[i].u_bank_gate.u_cell``) and the ``u_branch_gate.u_cell`` of the order unit,
+merge, window, event buffer, search, band, replay, downlink, command decoder, configuration and
+frame control, 19 in all. Each must be a clock gate whose clock comes from a port through buffers and
 inverters alone. A missing gate, or a gate of that name that is not in the list, fails the check.
 The toggles of every gate's output net in the idle window are printed, and the check fails when
 one of them is not 0 or is missing from the dump. The outputs of the leaf gates are counted and
@@ -205,6 +208,17 @@ printed as well, but do not decide the result.
 
 The netlist is simulated by the binary in ``sim/`` of the checks folder, which ``CHECKS_DIR``
 moves. A spoiled netlist gets a binary of its own in its work folder.
+
+3.6 Command latency
+-------------------
+
+``scripts/command_latency.py`` builds the RTL with ``scripts/command_latency_tb.sv``, which sends 80
+APPLY commands with no event waiting, each at another phase of ``cmd_clk`` against ``clk``. It
+counts the rising edges of ``clk`` from the ``cmd_clk`` edge that accepts each APPLY to the edge at
+which the order unit places its mark and to the edge at which the merge passes it, and holds them to
+the Interface Specification, section 5.4: the mark at edge 6 or 7 and the effect by edge 8. A run
+with fewer than 60 commands, a mark or an effect missing, or an unparsed line fails. The probe reads
+two signals inside the design, which the sign-off bench may not, so it stands apart from the bench.
 
 4. Failure on a bad input
 =========================
@@ -214,26 +228,28 @@ this. A target succeeds only when its check fails with the expected line.
 
 .. table:: Table 3. Failure targets
 
-   ===========================  =================================================  ======================
-   Target                       Spoiled input                                      Expected failure
-   ===========================  =================================================  ======================
-   ``check-cells-bad``          ``sg13g2_dfrbpq_1`` model with Q inverted          ``FAIL
-                                                                                   sg13g2_dfrbpq_1``
-   ``check-compare-bad``        ``sg13g2_a21oi_1`` model with its output inverted  output differences
-   ``check-gating-bad``         every clock gate of the netlist turned into a      0.0% gated
-                                buffer
-   ``check-scan-bad``           chain record with two registers of chain 3         2 of 8 chains differ
-                                swapped and one of chain 5 left out
-   ``check-xcheck-bad``         reset pin of the ``dl_valid`` register tied high   unknown control
-                                                                                   outputs
-   ``check-power-bad``          every clock gate of the simulated netlist turned   idle above 15%
-                                into a buffer
-   ``check-isolation-bad``      accumulate window moved onto the first search      search nets toggle
-   ``check-branch-clocks-bad``  copy of the netlist with SCE of                    branch clock of lane 1
-                                ``lane_fifo[1].u_fifo.u_branch_gate.u_cell`` tied  toggles
-                                to 1'b1
-   ``checks-bad``               all of the above
-   ===========================  =================================================  ======================
+   ===============================  =================================================  ======================
+   Target                           Spoiled input                                      Expected failure
+   ===============================  =================================================  ======================
+   ``check-cells-bad``              ``sg13g2_dfrbpq_1`` model with Q inverted          ``FAIL
+                                                                                       sg13g2_dfrbpq_1``
+   ``check-compare-bad``            ``sg13g2_a21oi_1`` model with its output inverted  output differences
+   ``check-gating-bad``             every clock gate of the netlist turned into a      0.0% gated
+                                    buffer
+   ``check-scan-bad``               chain record with two registers of chain 3         2 of 8 chains differ
+                                    swapped and one of chain 5 left out
+   ``check-xcheck-bad``             reset pin of the ``dl_valid`` register tied high   unknown control
+                                                                                       outputs
+   ``check-power-bad``              every clock gate of the simulated netlist turned   idle above 15%
+                                    into a buffer
+   ``check-isolation-bad``          accumulate window moved onto the first search      search nets toggle
+   ``check-branch-clocks-bad``      copy of the netlist with SCE of                    branch clock of lane 1
+                                    ``lane_fifo[1].u_fifo.u_branch_gate.u_cell`` tied  toggles
+                                    to 1'b1
+   ``check-command-latency-bad``    effect bound lowered to edge 5                     effect later than
+                                                                                       edge 5
+   ``checks-bad``                   all of the above
+   ===============================  =================================================  ======================
 
 5. Routed layout
 ================
