@@ -38,7 +38,8 @@ FINAL_CHECKS  = ODB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(FINAL_RESULTS)/6_fina
                 SPEF=$(FINAL_RESULTS)/6_final.spef CHECKS_RESULTS=$(FINAL_RESULTS) \
                 CLOCK_SPEF_SLOW=$(FINAL_RESULTS)/6_1_eco_after_slow.spef \
                 CLOCK_SPEF_FAST=$(FINAL_RESULTS)/6_1_eco_after_fast.spef
-OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation check-layout
+OWN_CHECKS    = check-scan check-xcheck check-power check-gating check-isolation check-layout \
+                check-command-latency
 
 signoff: eco
 	@mkdir -p build
