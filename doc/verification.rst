@@ -216,6 +216,21 @@ Case                        Run         Stimulus                                
 ``close_after_block``       ``cmd``     2 x ``FIFO_DEPTH`` events of shot 150 on  One frame holds every shot-150 event,
                                         every lane, a CLOSE 33 cycles after the   and shots 0 to 7 form the next one
                                         last accept, then shots 0 to 7
+``packets_behind_waits``    ``cmd``     Five wraps (lane 1, shot 50), each held   No word is lost, and each APPLY copies
+                                        by the hold of the previous close.        the set as the packets ahead of it left
+                                        Behind four of them an APPLY waits, in    it. The frames of the later wraps show
+                                        three followed by a packet whose last     each set in turn, and the CLOSE closes
+                                        word waits with up to five words queued   the third wrap's frame with one record
+                                        behind it. Behind the third wrap, three   and three errors
+                                        errors and a CLOSE fill every mark and
+                                        seven words queue
+``discard_behind_marks``    ``cmd``     Lane 5 disabled in both sets, behind      The 20 events are discarded and lane 5
+                                        held wraps. Three errors and a CLOSE      stays ready. Behind each APPLY the lane
+                                        wait while lane 5 is offered 20 events,   takes ``FIFO_DEPTH`` events and its
+                                        then four rounds of an APPLY and two      ready falls, and they count in the next
+                                        errors, each followed by ``FIFO_DEPTH``   frame's ``merge_drops``. The rounds
+                                        events on lane 5 once the marks are 40    place the APPLY in every one of the
+                                        cycles old                                four mark slots
 ``no_band_frames``          ``stall``   K of 255 for every width, and 1, 2 and 3  No band, the status within 450 cycles of
                                         events in every bin of every beam in      the close, and a ``cut`` of 0
                                         three frames of one shot each, each
@@ -264,7 +279,7 @@ Beam 1 takes *m* over 32,768, where the width-2 root reaches 256 and the roots o
 reach 512, so every root unit sets the highest digit that its width can reach. The other values set the middle
 digits and remainders of the pipelined square root, which stay at zero for the small *m* of the
 random runs. The frame takes about 750,000 cycles, and ``test=saturation`` is therefore the
-longest run, at about 10 s of the bench's 15 to 18 s in Verilator.
+longest run, at about 20 s of the bench's 27 s in Verilator.
 
 5. Figures
 ==========
@@ -352,14 +367,13 @@ The following are not checked.
 
 * The order of an ordered command against events accepted at the edges next to its mark, which
   the specification leaves to the sixth or seventh edge, and the exact point of a replay cut.
-* Port discard while an APPLY mark waits, because no run offers events on a lane disabled in
-  both sets at that time, and the decoder's wait with four ordered commands in flight, which
-  shows only in ``cmd_ready``.
 * The exact cycle of a frame timeout, because no run offers an event near it.
 * The status queue overflow, because no run stalls the downlink across more than one close.
 * An APPLY and a frame open in the same cycle.
 * Beam totals and *m* at saturation, which need over a million events in a frame, and frame
-  numbers above 25.
+  numbers above 38.
+* Port discard behind waiting marks on lanes other than lane 5, the only lane that
+  ``discard_behind_marks`` disables.
 * A close within 448 cycles after a close command that found no frame open.
 * ``FIFO_DEPTH`` other than 8 in sign-off. The model's ``FIFO_DEPTH`` must equal the design's,
   because the ``ev_ready`` check is exact, so a build for another depth defines

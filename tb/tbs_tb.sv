@@ -1746,14 +1746,201 @@ module tbs_tb;
       bench_fail("stimulus: the shot-150 block and the next frame did not give two frames");
   endtask
 
+  // ---------------------------------------------------------------- waits behind a held wrap
+  // Shots 100 to 103 on the lanes in the mask, then a wrap on lane 1 that
+  // closes the frame at once and starts the hold.
+  task automatic open_wrap(bit [5:0] lanes);
+    int unsigned count;
+    settle_hold();
+    count = model.closes;
+    queue_shots(100, 103, lanes, 1, 2);
+    queue_word(1, event_at(1, 50, 30));
+    epoch_next++;
+    wait_closes(count + 1);
+  endtask
+
+  // The same shortly after a close, so the wrap waits at its lane head until
+  // the hold ends, and with it every command mark placed behind it.
+  task automatic held_wrap(bit [5:0] lanes, output longint hold_end);
+    wait_marked();
+    wait_until(model.last_command + ORDER_MARGIN + 5);
+    queue_shots(100, 103, lanes, 1, 2);
+    queue_word(1, event_at(1, 50, 30));
+    epoch_next++;
+    wait_sources_empty();
+    wait_cycles(20);
+    hold_end = model.last_close + HOLD_CYCLES;
+    if (hold_end < cycle + 250)
+      bench_fail("stimulus: the wrap came too late to be held");
+  endtask
+
+  task automatic end_held_wrap(longint hold_end, int unsigned count, int unsigned closes);
+    wait_closes(count + closes);
+    if (model.last_close != hold_end + (closes - 1) * HOLD_CYCLES)
+      bench_fail($sformatf("stimulus: the held wrap closed at %0d, not %0d", model.last_close,
+                           hold_end + (closes - 1) * HOLD_CYCLES));
+  endtask
+
+  task automatic expect_decoder_wait();
+    wait_cycles(60);
+    if (model.inbox.size() == 0)
+      bench_fail("stimulus: no command word waited for the decoder");
+  endtask
+
+  // Every word queued behind a waiting one must reach the decoder. Each APPLY
+  // takes effect just after a held wrap opens its frame, so the frame of the
+  // next wrap shows the set that it copied.
+  task automatic packets_behind_waits();
+    longint      hold_end;
+    int unsigned count;
+    put_thresh(8'h40, 8'h40, 8'h40, 8'h40, 8'h40);
+    issue();
+    open_wrap(6'h3F);
+
+    // control payload behind an apply, five words queued behind it
+    held_wrap(6'h3F, hold_end);
+    count = model.closes;
+    put_apply();
+    put_control(6'h3F, 2, 0);
+    put_window(1, 3000, 1);
+    put_thresh(8'h38, 8'h3C, 8'h44, 8'h48, 8'h4C);
+    offer_words();
+    expect_decoder_wait();
+    end_held_wrap(hold_end, count, 1);
+
+    // window payload behind an apply
+    held_wrap(6'h3F, hold_end);
+    count = model.closes;
+    put_apply();
+    put_window(4, 7000, 2);
+    put_window(0, 1500, 2);
+    put_thresh(8'h50, 8'h54, 8'h58, 8'h5C, 8'h60);
+    offer_words();
+    expect_decoder_wait();
+    end_held_wrap(hold_end, count, 1);
+
+    // four ordered commands fill every mark, seven words queued behind
+    held_wrap(6'h3F, hold_end);
+    count = model.closes;
+    words.push_back(header(9, 0, 0));
+    words.push_back(header(4, 1, 0));
+    words.push_back(payload(0));
+    words.push_back(header(1, 1, 6));
+    words.push_back(payload(5));
+    put_close();
+    put_window(3, 5000, 1);
+    put_control(6'h3F, 3, 0);
+    put_thresh(8'h30, 8'h34, 8'h38, 8'h3C, 8'h40);
+    offer_words();
+    expect_decoder_wait();
+    end_held_wrap(hold_end, count, 2);
+    if (model.last_closed.cmd_errors != 3 || model.last_closed.stored != 1)
+      bench_fail("stimulus: the held close did not close the wrap frame with three errors");
+
+    held_wrap(6'h3F, hold_end);
+    count = model.closes;
+    put_apply();
+    put_control(6'h3F, 4, 0);
+    put_window(2, 2500, 3);
+    offer_words();
+    expect_decoder_wait();
+    end_held_wrap(hold_end, count, 1);
+
+    held_wrap(6'h3F, hold_end);
+    count = model.closes;
+    put_apply();
+    offer_words();
+    end_held_wrap(hold_end, count, 1);
+    if (model.frame_cfg.guard != 3 || model.frame_cfg.start[3] != 5000 || model.frame_cfg.k[0] != 8'h30)
+      bench_fail("stimulus: the last held frame did not open with the set of the full marks");
+
+    // the last two sets in full frames
+    wait_marked();
+    queue_shots(104, 120, 6'h3F, 1, 2);
+    close_frame();
+    open_frame_with(0, 0, 20);
+    if (model.frame_cfg.guard != 4 || model.frame_cfg.start[2] != 2500 || model.frame_cfg.shift[2] != 3)
+      bench_fail("stimulus: the frame after the last apply did not take its set");
+    queue_shots(1, 20, 6'h3F, 1, 2);
+    close_frame();
+    for (int b = 0; b < LANES; b++)
+      put_window(b, 0, 0);
+    put_thresh(8'h30, 8'h30, 8'h30, 8'h30, 8'h30);
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+  endtask
+
+  // Lane 5 is disabled in both sets. It keeps discarding while errors and a
+  // close wait for their marks, and takes events in while an APPLY waits.
+  // Rounds of three ordered commands land the APPLY in every mark slot.
+  task automatic discard_behind_marks();
+    longint      hold_end;
+    int unsigned count;
+    int unsigned discarded;
+    put_control(6'h1F, 1, 0);
+    put_apply();
+    issue();
+    open_wrap(6'h1F);
+
+    // errors and a close in every slot
+    held_wrap(6'h1F, hold_end);
+    count = model.closes;
+    discarded = model.discarded_events;
+    words.push_back(header(9, 0, 0));
+    words.push_back(header(0, 0, 0));
+    words.push_back(header(4, 1, 0));
+    words.push_back(payload(0));
+    put_close();
+    offer_words();
+    for (int n = 0; n < 20; n++)
+      source[5].push(event_at(5, 50, n), epoch_next, cycle + 10 * n);
+    epoch_next++;
+    end_held_wrap(hold_end, count, 2);
+    if (model.discarded_events != discarded + 20)
+      bench_fail($sformatf("stimulus: lane 5 discarded %0d of 20 events behind the errors",
+                           model.discarded_events - discarded));
+
+    // an apply and two errors, four rounds
+    for (int round = 0; round < 4; round++) begin
+      held_wrap(6'h1F, hold_end);
+      count = model.closes;
+      put_apply();
+      words.push_back(header(9, 0, 0));
+      words.push_back(header(12, 0, 0));
+      offer_words();
+      wait_marked();
+      for (int n = 0; n < FIFO_DEPTH; n++)
+        queue_word(5, event_at(5, 50, 40 + n));
+      epoch_next++;
+      wait_sources_empty();
+      if (model.lane[5].size() != FIFO_DEPTH)
+        bench_fail("stimulus: lane 5 discarded while an apply waited");
+      end_held_wrap(hold_end, count, 1);
+      if (round > 0 && model.last_closed.merge_drops != FIFO_DEPTH)
+        bench_fail("stimulus: the events taken behind the apply were not dropped at the merge");
+    end
+    wait_marked();
+    close_frame();
+    if (model.last_closed.merge_drops != FIFO_DEPTH)
+      bench_fail("stimulus: the events taken behind the last apply were not dropped at the merge");
+    put_control(6'h3F, 1, 0);
+    put_apply();
+    issue();
+  endtask
+
   task automatic command_order_cases();
-    directed_setup(20000);
+    directed_setup(30000);
     if (run_case(1))
       close_over_full_lanes();
     if (run_case(2))
       apply_behind_hold();
     if (run_case(3))
       close_after_block();
+    if (run_case(4))
+      packets_behind_waits();
+    if (run_case(5))
+      discard_behind_marks();
     drain();
   endtask
 
