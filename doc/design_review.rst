@@ -298,12 +298,12 @@ test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Te
    M5   FIFO_DEPTH 12 served only the cell count.     minor     Depth 8, the planned one, derived from the    every bench run at depth 8  pass
                                                                 absorption of a simultaneous return (plan,    (ev_ready checked in every
                                                                 section 1.1).                                 cycle)
-   M6   A command queued behind a waiting ordered     serious   Four mark slots; the decoder waits only when  no run fills the slots      not tested
-        command was decoded, and marked, only once              they would fill or for a staged write behind  with events waiting
-        that one took effect.                                   an APPLY (section 5.4).                       (Testbench, section 7)
-   M7   An APPLY that enables a lane reached its      medium    No port discard while an APPLY waits          no run offers events on     not tested
-        port only when the mark was passed, so the              (section 3.2).                                such a lane (Testbench,
-        lane discarded events of the next frame                                                               section 7)
+   M6   A command queued behind a waiting ordered     serious   Four mark slots; the decoder waits only when  bench run cmd, case         pass; catches the read
+        command was decoded, and marked, only once              they would fill or for a staged write behind  packets_behind_waits        strobe mutant
+        that one took effect.                                   an APPLY (section 5.4).
+   M7   An APPLY that enables a lane reached its      medium    No port discard while an APPLY waits          bench run cmd, case         pass; catches the slot
+        port only when the mark was passed, so the              (section 3.2).                                discard_behind_marks        mutant
+        lane discarded events of the next frame
         without a count.
    M8   The front-end rule let two frames overlap at  medium    Frames are accepted in order, and a frame's   stimulus of every bench     specification
         the ports.                                              first events lie below the highest shot of    run
@@ -318,7 +318,7 @@ test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Te
    M11  A cycle at every frame mark would cut the     serious   A frame mark is passed in the same cycle,     bench run workload          1.0000 events a cycle
         sustained rate below one event a cycle.                 and the next segment's heads are candidates
                                                                 at once.
-   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           see the run
+   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           @M12@
         tag in the same cycle (-0.399 ns at                     mark lies after the other events of its
         placement), and the lanes' accepts fed the              edge; port reference and tag run on the root
         order unit's branch gate (-0.621 ns after               clock.

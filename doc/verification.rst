@@ -318,10 +318,13 @@ so the figures are exact for them.
 6. Mutants
 ==========
 
-The mutants run of the bench at this change (``signoff run signoff/tbs.toml --only
-lock,design,bench,mutants``, default draw) catches 26 of the 30 mutants drawn over all modules (the
-bar is 26), with one more set aside, and 19 of the 20 drawn in control logic (the bar is 14), with
-one more proved equivalent. Both square root mutants of that draw are caught by ``boundaries``.
+The mutants run of the bench (``signoff run signoff/tbs.toml --only
+lock,design,bench,coverage,mutants``, default draw, RTL ``a4bb1e1``) catches 27 of the 30 mutants
+drawn over all modules (the bar is 26), with one more set aside, and 19 of the 20 drawn in control
+logic (the bar is 14), with one more proved equivalent. The command FIFO's read strobe with
+``word_ready`` stuck at 1 is caught by the ``packets_behind_waits`` case of ``test=cmd``, and the
+APPLY term of port discard for mark slot 2 inverted by ``discard_behind_marks`` and
+``packets_behind_waits``.
 
 Two mutants are caught only by a reset with ``clk`` stopped, both in ``test=resets``. A
 ``thresh_write`` that keeps its value through ``rst_n`` is cleared by the first clock edge, which in
@@ -340,9 +343,6 @@ Survivor                                                Reason it is not seen
 ``u_frame_ctrl.done_m`` never reset                     Loaded at the same edge that raises
                                                         ``frame_done``, and read by the search and
                                                         the band packets only after that edge
-``lane_fifo[1].u_fifo.head_entry`` never reset          The merge reads it only while
-                                                        ``head_valid`` is set, and the edge that
-                                                        sets ``head_valid`` also loads it
 ``u_replay.tag2_valid`` never reset                     The replay clock stops in reset, and its
                                                         first edge after reset is a frame close,
                                                         which clears it and the word buffer

@@ -1,14 +1,16 @@
 # Fecamp-TBS
 
 Fecamp-TBS is the surface-finding telemetry band selector of a photon-counting laser altimeter
-receiver. Six beam lanes bring 32-bit photon events into skid FIFOs, a round-robin merge passes one
-event a cycle to a window unit, and a histogram of each beam is built over a frame of up to 200
-shots in two-port SRAM. At the frame close a search unit forms window sums over 1 to 16 bins and
-flags those above a background threshold, a band unit turns the flags into at most four bands per
-beam, and a replay unit sends the frame's buffered events that fall inside a band as 64-bit
-downlink packets. Configuration arrives as typed packets on a 32-bit command stream in its own clock
-domain. The block is one flat level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the
-slow corner. Because it is one level, sign-off's timing is already flat.
+receiver. Six beam lanes bring 32-bit photon events into eight-entry skid FIFOs. An order unit marks
+at the ports where each frame starts and where each APPLY, CLOSE or command error falls among the
+events, and a round-robin merge passes one event a cycle, segment by segment, to a window unit. A
+histogram of each beam is built over a frame of up to 200 shots in two-port SRAM. At the frame
+close a search unit forms window sums over 1 to 16 bins and flags those above a background
+threshold, a band unit turns the flags into at most four bands per beam, and a replay unit sends
+the frame's buffered events that fall inside a band as 64-bit downlink packets. Configuration
+arrives as typed packets on a 32-bit command stream in its own clock domain. The block is one flat
+level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the slow corner. Because it is one
+level, sign-off's timing is already flat.
 
 ![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/release-1.2.png)
 
