@@ -332,14 +332,24 @@ set hold_short  [expr {[dict get $reading hold] < $::env(TBS_ECO_HOLD_TARGET)}]
 if {$setup_short || $hold_short} {
   set snapshot [eco_open_edits $block]
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  # Buffering and cloning rebuild a net from its global route, which the
+  # first pass's incremental route can leave short of a pin (RSZ-0074 on
+  # u_config.error_enable, route 14), so the second setup repair sizes and
+  # swaps pins only. A repair that still stops is reported, and the reading
+  # below judges what it left.
   if {$setup_short} {
     set_clock_uncertainty -setup [expr {$::clk_setup + $::env(TBS_ECO_GATE_MARGIN)}] $gate_clocks
-    repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) -verbose
+    if {[catch {repair_timing -setup -setup_margin $::env(TBS_ECO_SETUP_MARGIN) \
+                  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
+      utl::warn FLW 978 "ECO: second setup repair stopped: $message"
+    }
     unset_clock_uncertainty -setup $gate_clocks
   }
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing -hold -setup_margin $::env(TBS_ECO_SETUP_MARGIN) \
-    -hold_margin $::env(TBS_ECO_RETRY_HOLD_MARGIN) -verbose
+  if {[catch {repair_timing -hold -setup_margin $::env(TBS_ECO_SETUP_MARGIN) \
+                -hold_margin $::env(TBS_ECO_RETRY_HOLD_MARGIN) -verbose} message]} {
+    utl::warn FLW 978 "ECO: second hold repair stopped: $message"
+  }
   eco_figures "repair, pass 2"
   eco_close_edits $block $snapshot
   set reading [eco_signoff_reading 2]
