@@ -76,9 +76,9 @@ bands and the downlink. Its findings and the fixes decided for them are listed i
    ID  Failing case                                  Severity  Fix                                           Covered by                Result
    ==  ============================================  ========  ============================================  ========================  ===========
    S1  Shot 50 on lane 0 and shot 51 on lane 1 were  serious   The merge grants only lane heads of the       bench run ``random``,     pass
-       interleaved by the round robin. The shot-50             oldest shot, counted modulo 200 from the      directed case
-       event after a shot-51 event looked like a               current shot. The front end presents the      ``shot_interleave``
-       wrap and closed the frame early.                        shots in order.
+       interleaved by the round robin. The shot-50             oldest shot of the current segment (Table 8,  directed case
+       event after a shot-51 event looked like a               M3). The front end presents the shots in      ``shot_interleave``
+       wrap and closed the frame early.                        order.
    S2  A downlink stall across a frame close let     serious   At a close the older frame's unsent band and  bench run ``stall``       pass
        the next frame overwrite band packets of the            event packets are dropped and counted, and
        previous one that had not been sent.                    its status packet is kept in a two-entry
