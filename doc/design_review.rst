@@ -318,7 +318,7 @@ test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Te
    M11  A cycle at every frame mark would cut the     serious   A frame mark is passed in the same cycle,     bench run workload          1.0000 events a cycle
         sustained rate below one event a cycle.                 and the next segment's heads are candidates
                                                                 at once.
-   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           @M12@
+   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           setup +0.338 ns
         tag in the same cycle (-0.399 ns at                     mark lies after the other events of its
         placement), and the lanes' accepts fed the              edge; port reference and tag run on the root
         order unit's branch gate (-0.621 ns after               clock.

@@ -27,7 +27,9 @@ Eco-2a to eco-2c repeat only the last-fix stage of release 1.2 on sign-off's cel
 Hold-1 is the new last fix of runs/hold-1.rst, section 8, on release 1.2's final-stage database,
 and route 12 the library-only build of release 1.3, whose sign-off failed on clock-pin slew and
 on the record of release 1.2. Route 13 is the first candidate of release 1.3, whose sign-off
-failed on the record alone before its figures were recorded again.
+failed on the record alone before its figures were recorded again. Route 14 is the layout of the
+RTL with the repaired merge and command order and eight-deep lane FIFOs, whose sign-off failed on
+the clock-pin slew of one register.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -78,4 +80,5 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    hold-1    sign-off   +0.330    --             0.0       +0.100     0         0    819,637     hold-1.rst
    route-12  sign-off   +0.427    --             0.0       +0.082     0         0    817,904     hold-1.rst
    route-13  sign-off   +0.406    --             0.0       +0.100     0         0    809,117     route-13.rst
+   route-14  sign-off   +0.338    --             0.0       +0.099     0         0    792,950     route-14.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================

@@ -12,55 +12,93 @@ arrives as typed packets on a 32-bit command stream in its own clock domain. The
 level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the slow corner. Because it is one
 level, sign-off's timing is already flat.
 
-![Routed block: histogram macros left, event macros right, keep-out at the north-east](runs/release-1.2.png)
+![Route 14: histogram macros left, event macros right, keep-out at the north-east](runs/route-14.png)
 
-*The released layout, registers coloured by unit (runs/release-1.2.rst). The clock tree is drawn in
-runs/release-1.2-clock.png.*
+*Route 14, the layout of the repaired RTL, registers coloured by unit (runs/route-14.rst). The
+clock tree is drawn in runs/route-14-clock.png.*
 
-## Work toward release 1.3
+## Status
 
-Release 1.2 is the current release, and the targets table and the release sections below give
-its figures. The working checkout (from `1a2ccaa` on) prepares release 1.3, whose aim is one cell
-library from synthesis to sign-off and fewer hold cells, removed at their causes
-(runs/hold-1.rst). Synthesis, every flow stage, the own checks, sign-off and the hand-off views
-now read one standard-cell Liberty, the flow platform's revision 0.1.3 that sign-off reads
-(`flow/libs.mk`, doc/plan.rst section 3.7). The tree stage orders the scan chains again on the
-balanced tree, and the last fix takes out and trims surplus hold cells, repairs with sign-off's
-hold uncertainty, reads its own result in sign-off's modes and corners and repairs again where
-that reading is short (doc/plan.rst, sections 2.5 and 3.6). The reset bounds of the constraints
-end at the registers' reset pins.
+The figures below come from route 14 (runs/route-14.rst): the RTL of `a4bb1e1`, whose merge,
+command order and replay follow the Interface Specification (sections 3.3, 4.1, 5.4 and 8.3) and
+whose lane FIFOs are eight deep, laid out by the flow of route 13 (runs/route-13.rst) with a
+second last-fix pass that sizes and swaps only. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in
+the working checkout, at the commit that holds `flow/eco_routed.tcl` as it is now, built it from
+an empty `build/` and gave
 
-Route 13, the first candidate (flow `ada502f`, runs/route-13.rst), was signed off in the working
-checkout: the first run failed `record` alone, on the figures that the work moved, and the run
-that recorded them again (`signoff run ... --record`, runs/signoff.csv) gave `SIGNOFF PASS tbs:
-29 passed` with the lock compared. Every own check passed. The table gives route 13 against
-release 1.2 and the targets of release 1.3.
+    SIGNOFF FAIL tbs (not signed off): 28 passed; failed: clocks
 
-| Figure | Release 1.2 (on 0.1.3) | Route 13 | Target of release 1.3 |
+Route 14 is therefore not signed off. Its one sign-off miss is the slew at one clock pin
+(174.8 ps at `u_search.threshold_beam[0]` at the typical corner, against 150 ps). Of the own checks
+in the same run, scan shift, the four-state check, power, gating, isolation and the command
+latency passed, and `check-layout` failed on the plan's latency budget (latest `clk` register
+3.543 ns against 3.3 ns) and stopped before its keep-out, utilization and TopMetal2 parts. Both
+misses stand in `signoff/pending`, and `runs/signoff.csv` holds the run's figures.
+
+Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
+`a4bb1e1`, doc/plan.rst section 8), the reference model and the twelve-run testbench with the
+cases of the Fecamp-TBS Design Review, Table 8, coverage and mutants, the constraints of both modes
+and the floorplan on the outline at freeze. The last-fix stage (`flow/eco_routed.tcl`) is part of
+the flow, and no ECO script or patch of an earlier layout is kept apart from it.
+
+Open:
+
+- Route 14's clock tree: the slew pin and the latest register above, and the Clock group at idle
+  (1.535 mW against the plan's 1.2 mW, `check-power` at the typical corner). The order unit's 15
+  registers on the root clock are the likely cause of the idle figure; none of the three has been
+  traced further (runs/route-14.rst, section 4).
+- The clock-gate enables read +0.451 ns in the last fix, short of the plan's +0.50 ns margin,
+  though sign-off's setup on them is met.
+- Route 14 is not a release. The last release made from a clean clone with `--release` is release
+  1.2 (`9ab3876`, below), whose RTL (`163c2ad`) has the four faults that route 14 repairs
+  (doc/design_review.rst, Table 8, M1 to M4). `make handoff`, the kit's extra DRC decks,
+  `make gate-paths` and `make hold-census` have not been run on route 14.
+- The bench builds only `FIFO_DEPTH` 8. The new cases were also run at depths 4 and 12 in builds
+  outside the repository, and the front-end rule of section 3.3 is a rule on the stimulus, so no
+  run offers overlapping frames.
+- Four mutants of the draw survive, each explained in doc/verification.rst, section 6. One of them,
+  the test pin of lane 1's branch clock gate held at 1, changes only power, and the own isolation
+  check holds that rule on the netlist for the idle window alone.
+- The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
+  them out (`signoff/tbs.toml`); they were run deck by deck on the GDS of each release up to 1.2.
+  DRC density is not checked: the block is delivered unfilled, and the density rules apply to the
+  filled chip.
+
+## Targets and results
+
+Every figure below comes from route 14's sign-off run and the own checks of the same run unless the
+last column names another run.
+
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow (ns) | +0.419 | +0.406 | >= +0.30 |
-| Hold, fast, both modes (ns) | +0.100 | +0.100 | >= +0.088 |
-| Worst clock-gate enable (ns) | +0.655 | +1.059 | >= +0.50 |
-| Last fix's own figures against sign-off (ns) | 0.20 setup, 0.05 hold apart | equal to 0.001 | within 0.02 |
-| Hold cells (on scan hops) | 2,592 (1,624) | 1,211 (405) | <= 1,100 (<= 150), missed |
-| Hold-cell area (um2) | 42,326 | 18,627 | |
-| Standard-cell area (um2) | 834,934 | 809,117 | < 823,489 |
-| Total power, full load, typical (mW) | 25.333 | 25.342 | < 25.333, missed |
-| Clock group, idle / partial / full (mW) | 0.911 / 2.263 / 9.027 | 0.905 / 2.215 / 9.155 | <= 1.2 idle, <= 10.0 full |
-| Latest `clk` register, slow (ns) | 3.131 | 3.071 | <= 3.3 |
-| Spread of `clk`, slow / typ / fast (ns) | 0.297 / 0.196 / 0.169 | 0.304 / 0.192 / 0.157 | <= 0.5 |
-| Clock-pin slew, typical (ps); port skew (ns) | 116; 0.129 | 127; 0.084 | <= 150; <= 0.5 |
-| Scan wire, nets into scan pins (m) | 0.3716 | 0.4036 | <= release 1.2, missed |
-| Excepted endpoints | 14,924 | 14,918 | |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.338 ns, both modes, every corner met | sign-off (slack) |
+| Hold, every corner | slack >= 0 | +0.099 ns (fast corner) | sign-off (slack) |
+| Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
+| Band latency after the close | <= 450 cycles | 410 worst over all runs | sign-off (bench, goals) |
+| Logic cells (no buffers or ties) | about 31,000, at most 46,500 (1.5 times) | 27,495 in the synthesized netlist | sign-off (size) |
+| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
+| Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
+| Utilization without the keep-out | about 52% | not run on route 14 (792,950 um2 of cells, 51.04% on release 1.2) | `check-layout` |
+| Idle standard-cell power | <= 15% of full load (plan 10%) | 8.7% (routed, SPEF) | `check-power` |
+| Partial-load power | <= 40% of full load | 24.5% (routed, SPEF) | `check-power` |
+| Flops behind a clock gate | >= 90% | 99.2% (6,942 of 7,000) | `check-gating` |
+| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `check-isolation` |
+| Branch clocks at idle | stopped | 0 toggles on all 19 branch gates | `check-isolation` |
+| Ordered command latency (specification 5.4) | mark at edge 6 or 7, effect by edge 8 | mark at edge 6, effect by edge 7 (80 commands) | `check-command-latency` |
+| Latest `clk` register, slow corner (plan) | <= 3.3 ns | 3.543 ns, missed | `check-layout` |
+| Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.451 ns, missed | last fix's reading |
+| Clock group at idle, typical corner (plan) | <= 1.2 mW | 1.535 mW, missed | `check-power` |
+| Keep-out 200 x 200 um, TopMetal2 | no cells or wires, nothing drawn | not run on route 14 | `check-layout` |
+| Static IR drop | <= 2% per rail | 0.059% VDD, 0.063% VSS | sign-off (ir) |
+| Slew, capacitance, fanout | Liberty's limits | none over | sign-off (electrical) |
+| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 174.8 ps at one pin, missed; 0.161 ns | sign-off (clocks) |
+| Antennas | ratio <= 200 | none over | sign-off (antenna) |
+| DRC, LVS | clean | both clean (the kit's main rules) | sign-off (drc, lvs) |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | sign-off (mutants) |
 
-Open for release 1.3: four targets are missed on this first attempt. The hold-cell and scan-hop
-budgets are missed because the last fix's first pass repairs on an extraction that lacks the
-parasitics of its own clock edits, so 307 of its 387 scan-hop cells are spare once routed
-(runs/route-13.rst, section 4). Total power is 0.009 mW above release 1.2's, where the Clock
-group rose by 0.128 mW. The scan wire into scan pins reads 8.6% above release 1.2's once routed,
-although the new order had less than the old at the tree stage (runs/route-13.rst, section 6). `make handoff` and `make handoff-bad` passed on route 13's views
-in the working checkout. The kit's extra DRC decks and the release run from a clean clone have
-not been run on route 13.
+The block is one flat level, so sign-off's timing is already flat. The power figures handed to
+the chip are release 1.2's, in doc/integration.rst, section 5.
 
 ## Release 1.2
 
@@ -145,90 +183,6 @@ builds under checkout paths of 10 to 27 characters (runs/repeat-1.rst). The kit'
 rules, which a release of this size leaves out, were run on it afterwards, and every deck,
 LU.c and LU.c1 included, drew no marker (runs/release-1.0.rst, section 6).
 
-## Targets and results
-
-Every figure below comes from the release 1.2 run unless the last column names another run.
-
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.419 ns, both modes, every corner met | sign-off (slack) |
-| Hold, every corner | slack >= 0 | +0.100 ns (fast corner) | sign-off (slack) |
-| Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
-| Band latency after the close | <= 450 cycles | 416 worst over all runs | sign-off (bench, goals) |
-| Logic cells (no buffers or ties) | about 31,000, at most 46,500 (1.5 times) | 28,119 in the synthesized netlist | sign-off (size) |
-| Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
-| Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
-| Utilization without the keep-out | about 52% | 51.04% (834,934 um2 of cells) | `check-layout` |
-| Idle standard-cell power | <= 15% of full load (plan 10%) | 5.5% (routed, SPEF) | `check-power` |
-| Partial-load power | <= 40% of full load | 22.0% (routed, SPEF) | `check-power` |
-| Flops behind a clock gate | >= 90% | 99.4% (7,375 flops) | `check-gating` |
-| Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `check-isolation` |
-| Branch clocks at idle | stopped | 0 toggles on all 18 branch gates | `check-isolation` |
-| Spread of `clk` (plan) | <= 0.5 ns at every corner | 0.297, 0.196, 0.169 ns | `check-layout` |
-| Latest `clk` register, slow corner (plan) | <= 3.3 ns (2.10 typ, 1.40 fast) | 3.131 ns (1.960, 1.324) | `check-layout` |
-| Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.655 ns | `make gate-paths` |
-| Clock group, typical corner (plan) | idle <= 1.2 mW, full <= 10.0 mW | 0.919 mW idle, 9.143 mW full | `check-power` |
-| Kit's extra DRC decks (release 1.2) | finished, no marker | every deck finished, 0 markers (LU.c and LU.c1 after 219 min) | `signoff run --only drc` |
-| Keep-out 200 x 200 um | no cells, no wires | 0 cells, 0 nets | `check-layout` |
-| TopMetal2 | nothing drawn | nothing in the database or GDS | `check-layout` |
-| Static IR drop | <= 2% per rail | 0.051% | sign-off (ir) |
-| Slew, capacitance, fanout | Liberty's limits | none over | sign-off (electrical) |
-| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 116 ps, 0.129 ns | sign-off (clocks) |
-| Antennas | ratio <= 200 | none over | sign-off (antenna) |
-| DRC, LVS | clean | both clean (the kit's main rules) | sign-off (drc, lvs) |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off (coverage) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off (mutants) |
-
-Power, gating, isolation, scan shift, the four-state check and the layout checks ran on the
-release database. The block is one flat level, so sign-off's timing is already flat. The
-power figures handed to the chip are in doc/integration.rst, section 5.
-
-## Status
-
-Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
-`163c2ad`, doc/plan.rst section 8), the reference model and the twelve-run testbench, coverage and
-mutants, the constraints of both modes, the floorplan on the outline at freeze, and the routed
-layout with its GDS, signed off at the release bars in release 1.2, which also meets the plan's
-latency, gate-enable, hold and clock-power targets. `make handoff` writes the views and the power
-and clock figures for chip integration (doc/integration.rst), and its check passed on the release
-views. `signoff/pending` is empty, and `tb/` equals its locked copy.
-
-Not checked or not met:
-
-- Release 1.2 carries 2,592 hold cells against release 1.1's 1,884 (1,624 of them on scan hops).
-  Their causes are recorded in runs/hold-1.rst: the flow's cell Liberty (revision 0.1.4 of the
-  kit) read every short path faster than sign-off's (0.1.3), the clock gates' extra setup
-  uncertainty took the hold uncertainty off every register below them in the last fix's repair
-  (0.05 ns of the 0.075 ns gap that eco-2 found), and the scan order ignored the clock tree. The
-  working checkout's flow removes them (section "Work toward release 1.3"), and its first
-  candidate, route 13, still misses the hold-cell budget.
-- The `ev_data[152]` input path still carries two hold cells (1.21 ns) and keeps +0.526 ns of
-  setup on the flow's Liberty; the input ports' hold delay counts from the mean clock arrival,
-  and the locked minimum input delay of 0.0 ns stays (doc/plan.rst, section 3.6).
-- Sign-off counts 14,924 excepted endpoints and 46,175 timed endpoints on the release 1.2
-  database against 14,922 and 46,174 on release 1.1's. The difference is one antenna diode that
-  global routing puts on a reset net, counted by both reset exceptions in the shift mode
-  (runs/hold-1.rst, section 9). The working checkout's constraints end the reset bounds at the
-  registers' reset pins, which gives 14,918 and 46,172 before and after routing.
-- The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
-  them out (`signoff/tbs.toml`). They were run afterwards, deck by deck, on the GDS of each release
-  (runs/release-1.0.rst, runs/release-1.1.rst section 6, runs/release-1.2.rst section 7). DRC
-  density is not checked: the block is delivered unfilled, and the density rules apply to the
-  filled chip, whose fill covers the block.
-- The frozen RTL's branch enables are OR terms, not the registered activity flags of the plan,
-  and the root clocks 14 flops beyond the plan's list (doc/plan.rst, section 2.3). The enables
-  meet their margin in the layout (+0.655 ns), so the RTL was not changed.
-- One survivor of the mutant draw, the test pin of lane 1's branch clock gate held at 1, changes
-  only power. The sign-off bench may not reach inside the design, so the rule that it breaks is
-  held by the own isolation check on the netlist, outside the draw, and only for the idle window
-  (runs/mutants-3.rst).
-- The global-route database (`5_1_grt.odb`) differed in a few hundred bytes between the builds of
-  release 1.0 and 1.1, without any effect on the routed database, and the GDS and SPEF headers
-  carry the date of the run (runs/repeat-1.rst). The tree stage gave the same database at four
-  and eight threads (runs/route-7.rst), and so did the route and final stages of the release 1.2
-  flow (runs/route-10.rst, Table 8); synthesis, placement and the last fix were not compared at
-  another thread count.
-
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is
@@ -245,7 +199,7 @@ signed off), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its b
 | `make eco` | the last fixes on the routed database, its final report and GDS (variant `base-eco`) |
 | `make signoff` | all of the above as far as inputs changed, then `signoff run` with every check and every own check on `base-eco` |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode, into `build/handoff` |
-| `make checks`, `make check-layout` | the project's own checks one by one |
+| `make checks`, `make check-layout` | the project's own checks one by one, `make check-command-latency` among them |
 | `make checks-bad`, `make check-layout-bad`, `make handoff-bad` | each own check on a spoiled input, which must fail it |
 | `make report-func ODB=...` | worst slack of a stored database in the functional mode and the flow's own mode |
 | `make tree-figures TREE_ODB=...` | clock cells, spread, clock-pin slew and slack of a database at three corners |
@@ -266,7 +220,7 @@ where the checkout lies, and the flow's thread count is pinned at eight (`FLOW_C
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `tbs` |
-| `tb/` | reference model and self-checking testbench, equal to their locked copy |
+| `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the floorplan, grid, scan, clock, balancing, repair and report scripts |
 | `scripts/` | the project's own checks |
