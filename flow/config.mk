@@ -128,9 +128,11 @@ export TBS_BALANCE_MIXED      = 1
 export TBS_BALANCE_PARASITICS = placement
 
 # Once globally routed, the tree is balanced again on the routes
-# (flow/grt_balance.tcl), after up to six rounds that take out stages
-# delaying the latest sinks.
-export TBS_BALANCE_TRIM_ROUNDS = 6
+# (flow/grt_balance.tcl), after rounds that take out stages delaying the
+# latest sinks until the latest sink moves by less than 0.01 ns, at most
+# twenty. Six rounds left route 14's latest register 0.6 ns above its
+# latest path without a stage (runs/route-15.rst).
+export TBS_BALANCE_TRIM_ROUNDS = 20
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_balance.tcl
 
 # The scan chains are then ordered again on the balanced tree

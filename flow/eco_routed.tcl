@@ -256,9 +256,13 @@ proc eco_close_edits {block snapshot} {
   detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
     -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
   # Each detailed route after diodes can break another net's ratio, so the
-  # repair repeats. On route 5 one pass left _10226_ at 237 against 200.
+  # repair repeats while the routed database has violations, at most three
+  # times. On route 5 one pass left _10226_ at 237 against 200. The repair's
+  # own result is no guide: on route 14 it asked for a new route after
+  # finding no violation, at about 7 minutes a round.
   for {set round 0} {$round < 3} {incr round} {
-    if {![repair_antennas]} break
+    if {[check_antennas] == 0} break
+    repair_antennas
     detailed_route -output_drc $::env(TBS_ECO_DIR)/eco_drc.rpt \
       -output_maze $::env(TBS_ECO_DIR)/eco_maze.log -verbose 1
   }

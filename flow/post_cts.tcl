@@ -22,6 +22,14 @@ foreach clock_name {clk cmd_clk} {
   utl::info FLW 984 "clock balance: $stages stages on $clock_name"
 }
 
+# A balancing stage takes over the registers of a net that also drives
+# buffers, and the span split above passes such nets by, so the stage's
+# net can join registers far apart: on route 14 one reached a register
+# 1,000 um off and gave 175 ps of clock-pin slew at the typical corner.
+# The nets that the balancing made are split to the span again.
+set late_splits [::tbs_clock::split_span $block $::env(TBS_CLOCK_SPAN_UM) cts_balance_split]
+utl::info FLW 996 "clock split after balancing: $late_splits buffers for span"
+
 # The port budgets follow the balanced tree.
 estimate_parasitics -placement
 source $::env(TBS_SDC)
