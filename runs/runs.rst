@@ -29,7 +29,8 @@ and route 12 the library-only build of release 1.3, whose sign-off failed on clo
 on the record of release 1.2. Route 13 is the first candidate of release 1.3, whose sign-off
 failed on the record alone before its figures were recorded again. Route 14 is the layout of the
 RTL with the repaired merge and command order and eight-deep lane FIFOs, whose sign-off failed on
-the clock-pin slew of one register.
+the clock-pin slew of one register. Route 15 is that RTL with the clock balancing trimmed to
+convergence and the balanced nets split to span.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -81,4 +82,5 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    route-12  sign-off   +0.427    --             0.0       +0.082     0         0    817,904     hold-1.rst
    route-13  sign-off   +0.406    --             0.0       +0.100     0         0    809,117     route-13.rst
    route-14  sign-off   +0.338    --             0.0       +0.099     0         0    792,950     route-14.rst
+   route-15  sign-off   +0.477    --             0.0       +0.087     0         0    784,828     route-15.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================
