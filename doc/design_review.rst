@@ -269,7 +269,8 @@ section "Release 1.3 plan") with the run each names.
    ==  ============================================  ========  ============================================  ========================  ======================
 
 Table 8 gives the findings on the merge and command order, from failing cases of the RTL frozen at
-``163c2ad`` (M1 to M5) and from the review of the changed specification and plan (M6 to M12). Each
+``163c2ad`` (M1 to M5), from the review of the changed specification and plan (M6 to M12) and from
+the sign-off of its first layout (M13 and M14). Each
 test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Testbench, section 4).
 
 .. table:: Table 8. Merge and command order review
@@ -318,9 +319,16 @@ test of M1 to M4 fails on that RTL and passes on the repaired one (Fecamp-TBS Te
    M11  A cycle at every frame mark would cut the     serious   A frame mark is passed in the same cycle,     bench run workload          1.0000 events a cycle
         sustained rate below one event a cycle.                 and the next segment's heads are candidates
                                                                 at once.
-   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst           setup +0.338 ns
-        tag in the same cycle (-0.399 ns at                     mark lies after the other events of its
-        placement), and the lanes' accepts fed the              edge; port reference and tag run on the root
+   M12  The wrap test of every lane fed each lane's   medium    Each lane tests its own event, and the frame  runs/route-14.rst,          setup +0.477 ns,
+        tag in the same cycle (-0.399 ns at                     mark lies after the other events of its       runs/route-15.rst           gate enables +0.640
+        placement), and the lanes' accepts fed the              edge; port reference and tag run on the root                              ns (route 15)
         order unit's branch gate (-0.621 ns after               clock.
         the tree).
+   M13  Route 14's tree arrived 0.4 to 0.7 ns after   serious   The trim on global routes runs until the      runs/route-15.rst,          latest register 3.064
+        its own paths (latest register 3.543 ns                 latest sink stops moving (at most twenty      Table 1; check-layout       ns (budget 3.3 ns)
+        against 3.3 ns), because the trim on                    rounds).
+        global routes stopped after six rounds.
+   M14  A balancing stage took over registers up to   serious   The nets that the balancing makes are split   sign-off (clocks)           no clock pin over
+        983 um apart, and one clock pin saw 174.8               to the 250 um span again.                                                 150 ps
+        ps at the typical corner.
    ===  ============================================  ========  ============================================  ==========================  ======================

@@ -11,10 +11,11 @@ in them comes from the release run of release 1.2, ``make signoff`` with ``--rel
 clone of commit ``9ab3876``, followed by ``make handoff`` in the same clone (runs/release-1.2.rst).
 Release 1.2 has the ports, outline, pins and RTL of releases 1.0 and 1.1 and a clock tree of
 lower latency: the chip balances against a ``clk`` insertion delay about 0.94 ns shorter at the
-slow corner than release 1.1's (section 3.2). Route 14 of the working checkout, on the RTL of
+slow corner than release 1.1's (section 3.2). Route 15 of the working checkout, on the RTL of
 ``a4bb1e1`` with the merge and command order of the Interface Specification (sections 3.3, 4.1 and
-5.4), keeps these ports, outline, pins and supplies. It is not yet released, and its own timing and
-power figures are in runs/route-14.rst.
+5.4), keeps these ports, outline, pins and supplies. Its ``clk`` tree arrives 0.07 ns earlier at
+the latest register than release 1.2's at the slow corner. It is not yet released, and its own
+timing and power figures are in runs/route-15.rst.
 
 1. Views
 ========

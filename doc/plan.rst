@@ -238,10 +238,13 @@ balances instead. Each subtree whose latest sink is early is delayed at its top,
 that stops it, until every ``clk`` sink is within 0.1 ns of the latest on placement estimates at
 the slow corner. A long gap below a gate is carried by delay cells between the gate and the first
 stage, and a first stage that drives more than 200 um is an ``sg13g2_buf_8``. Only register loads
-of the ungated tree are delayed, by delay cells on their own nets. Placement estimates read the
-tree's long wires short, so the balancing is repeated on global-route parasitics once the design
-is globally routed, after the stages that delay the latest sinks are taken out, and once more on
-the extraction in the last-fix stage (runs/route-8.rst).
+of the ungated tree are delayed, by delay cells on their own nets. A stage that takes over the
+registers of a net that also drives buffers can join registers far apart, so the nets that the
+balancing makes are split to the 250 um span again. Placement estimates read the tree's long wires
+short, so the balancing is repeated on global-route parasitics once the design is globally routed,
+and once more on the extraction in the last-fix stage (runs/route-8.rst). Before it, the stages
+that delay the latest sinks are taken out, round by round, until the latest sink stops moving
+earlier. Six rounds left route 14's tree 0.4 to 0.7 ns above its own paths (runs/route-15.rst).
 
 Clock nets are routed on Metal4 and Metal5, which have a quarter of Metal2's resistance, and
 Metal5 half its capacitance. On the same tree the latest register came 0.25 ns earlier on global
@@ -264,7 +267,8 @@ uncertainty and a margin of 0.5 ns, the launching register may be clocked no lat
 8.695 + 0.9 - 0.261 - 5.04 - 0.5 = 3.79 ns. The budget leaves 0.14 ns above the natural path for
 routing and 0.49 ns below the enable limit. Release 1.2's latest register arrives at 3.131 ns at
 the slow corner, 1.960 ns at the typical and 1.324 ns at the fast one, and its earliest at
-2.833, 1.763 and 1.155 ns (runs/release-1.2.rst, Table 3). Every nanosecond of latency also costs about 0.1 ns of
+2.833, 1.763 and 1.155 ns (runs/release-1.2.rst, Table 3). Route 15, the layout of the RTL at
+freeze, arrives at 3.064, 1.902 and 1.266 ns at its latest register (runs/route-15.rst, Table 1). Every nanosecond of latency also costs about 0.1 ns of
 setup and hold margin between distant registers through the 5% on-chip variation of the
 constraints.
 
@@ -278,7 +282,9 @@ own nets, about four a net, 0.2 mW for the eight nets, where 23 shared ``sg13g2_
 each, and their wires) carried it in release 1.1. The rest of the budget is the trunk to the 20
 gates and the 32 registers, its buffers and about 2.3 pF of wire. In release 1.2 the
 always-running tree takes 0.820 mW at idle (section 6, Table 22), and its twelve port registers
-keep the port-register skew to 0.129 ns.
+keep the port-register skew to 0.129 ns. The RTL at freeze puts 15 more registers on it, the order
+unit's port reference and port tag (section 2.3), and in route 15 the always-running tree takes
+1.403 mW at idle for its 47 registers, above this budget (runs/route-15.rst, section 6).
 
 The spread of ``clk`` over all its sinks, registers and macro clock pins, is held to 0.5 ns at
 every corner, as ``check-layout`` measures it on the routed database. Hold sets the value. The

@@ -196,4 +196,12 @@ flow/libs.mk sets them, was::
 ==========
 
 The release run from a clean clone, the kit's extra DRC decks and ``make hold-census`` were not
-run on route 15. ``make handoff`` and ``make handoff-bad`` ran on its database (HANDOFF_TEXT).
+run on route 15. ``make -o eco handoff`` and ``make -o eco handoff-bad`` ran on its database after the sign-off
+run and gave::
+
+   CHECK handoff /tmp/tbs-flow-f2af6c097ab8/build/handoff: all views present and complete
+   CHECK handoff /tmp/tbs-flow-f2af6c097ab8/build/handoff-bad: 10 failed
+   handoff-bad: the check failed on the spoiled copy, as it must
+
+The views' index names commit ``649f7de`` with uncommitted changes to the README in the checkout.
+The integration notes keep release 1.2's figures.

@@ -12,47 +12,49 @@ arrives as typed packets on a 32-bit command stream in its own clock domain. The
 level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the slow corner. Because it is one
 level, sign-off's timing is already flat.
 
-![Route 14: histogram macros left, event macros right, keep-out at the north-east](runs/route-14.png)
+![Route 15: histogram macros left, event macros right, keep-out at the north-east](runs/route-15.png)
 
-*Route 14, the layout of the repaired RTL, registers coloured by unit (runs/route-14.rst). The
-clock tree is drawn in runs/route-14-clock.png.*
+*Route 15, the layout of the repaired RTL, registers coloured by unit (runs/route-15.rst). The
+clock tree is drawn in runs/route-15-clock.png.*
 
 ## Status
 
-The figures below come from route 14 (runs/route-14.rst): the RTL of `a4bb1e1`, whose merge,
+The figures below come from route 15 (runs/route-15.rst): the RTL of `a4bb1e1`, whose merge,
 command order and replay follow the Interface Specification (sections 3.3, 4.1, 5.4 and 8.3) and
-whose lane FIFOs are eight deep, laid out by the flow of route 13 (runs/route-13.rst) with a
-second last-fix pass that sizes and swaps only. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in
-the working checkout, at the commit that holds `flow/eco_routed.tcl` as it is now, built it from
-an empty `build/` and gave
+whose lane FIFOs are eight deep, laid out by the flow of commit `7a08fd7`. That flow trims the
+clock balancing on global routes until the latest sink stops moving and splits the balanced clock
+nets to span, which mends route 14's slew pin and late tree (runs/route-14.rst). `make eco
+THREADS=8` from an empty `build/` and then `make -o eco signoff THREADS=8 SIGNOFF_FLAGS=--record`
+in the working checkout gave
 
-    SIGNOFF FAIL tbs (not signed off): 28 passed; failed: clocks
+    SIGNOFF PASS tbs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Route 14 is therefore not signed off. Its one sign-off miss is the slew at one clock pin
-(174.8 ps at `u_search.threshold_beam[0]` at the typical corner, against 150 ps). Of the own checks
-in the same run, scan shift, the four-state check, power, gating, isolation and the command
-latency passed, and `check-layout` failed on the plan's latency budget (latest `clk` register
-3.543 ns against 3.3 ns) and stopped before its keep-out, utilization and TopMetal2 parts. Both
-misses stand in `signoff/pending`, and `runs/signoff.csv` holds the run's figures.
+and every own check passed in the same run: scan shift, the four-state check, power of the three
+loads, gating, isolation, the layout checks and the command latency. `signoff/pending` is empty,
+and `runs/signoff.csv` holds the run's figures. Later commits change documents and records only.
 
 Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
 `a4bb1e1`, doc/plan.rst section 8), the reference model and the twelve-run testbench with the
-cases of the Fecamp-TBS Design Review, Table 8, coverage and mutants, the constraints of both modes
-and the floorplan on the outline at freeze. The last-fix stage (`flow/eco_routed.tcl`) is part of
-the flow, and no ECO script or patch of an earlier layout is kept apart from it.
+cases of the Fecamp-TBS Design Review, Table 8, coverage and mutants, the constraints of both modes,
+the floorplan on the outline at freeze and route 15's sign-off. The last-fix stage
+(`flow/eco_routed.tcl`) is part of the flow, and no ECO script or patch of an earlier layout is
+kept apart from it.
 
 Open:
 
-- Route 14's clock tree: the slew pin and the latest register above, and the Clock group at idle
-  (1.535 mW against the plan's 1.2 mW, `check-power` at the typical corner). The order unit's 15
-  registers on the root clock are the likely cause of the idle figure; none of the three has been
-  traced further (runs/route-14.rst, section 4).
-- The clock-gate enables read +0.451 ns in the last fix, short of the plan's +0.50 ns margin,
-  though sign-off's setup on them is met.
-- Route 14 is not a release. The last release made from a clean clone with `--release` is release
-  1.2 (`9ab3876`, below), whose RTL (`163c2ad`) has the four faults that route 14 repairs
-  (doc/design_review.rst, Table 8, M1 to M4). `make handoff`, the kit's extra DRC decks,
-  `make gate-paths` and `make hold-census` have not been run on route 14.
+- The Clock group at idle is 1.499 mW against the plan's 1.2 mW (`check-power`, typical corner).
+  The always-running tree draws 1.403 mW of it with 200 cells for 47 registers, 15 of them the
+  order unit's (runs/route-15.rst, section 6). Neither the order unit's share nor the small
+  buffers that carry the other registers' delay has been changed.
+- Hold is +0.087 ns at the fast corner, met, but 6 ps short of the last fix's own target of
+  +0.093 ns (doc/plan.rst, section 3.6).
+- The trim on global routes ends on the first round that moves the latest sink later and keeps
+  that round, so route 15's balancing target stands 36 ps above its best round
+  (runs/route-15.rst, section 4).
+- Route 15 is not a release. The last release made from a clean clone with `--release` is release
+  1.2 (`9ab3876`, below), whose RTL (`163c2ad`) has the four faults that route 15 repairs
+  (doc/design_review.rst, Table 8, M1 to M4). The kit's extra DRC decks and `make hold-census`
+  have not been run on route 15.
 - The bench builds only `FIFO_DEPTH` 8. The new cases were also run at depths 4 and 12 in builds
   outside the repository, and the front-end rule of section 3.3 is a rule on the stimulus, so no
   run offers overlapping frames.
@@ -66,32 +68,32 @@ Open:
 
 ## Targets and results
 
-Every figure below comes from route 14's sign-off run and the own checks of the same run unless the
+Every figure below comes from route 15's sign-off run and the own checks of the same run unless the
 last column names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.338 ns, both modes, every corner met | sign-off (slack) |
-| Hold, every corner | slack >= 0 | +0.099 ns (fast corner) | sign-off (slack) |
+| Core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.477 ns, both modes, every corner met | sign-off (slack) |
+| Hold, every corner | slack >= 0 | +0.087 ns (fast corner) | sign-off (slack) |
 | Sustained throughput | >= 1.0 event/cycle | 1.0000 | sign-off (bench, `test=workload`) |
 | Band latency after the close | <= 450 cycles | 410 worst over all runs | sign-off (bench, goals) |
 | Logic cells (no buffers or ties) | about 31,000, at most 46,500 (1.5 times) | 27,495 in the synthesized netlist | sign-off (size) |
 | Macro area | >= 1,203,000 um2 | 1,203,010 um2 | sign-off (goals) |
 | Die area at RTL freeze | <= 4,130,000 um2 | 4,122,832 um2 (2,560.32 x 1,610.28 um) | sign-off (goals) |
-| Utilization without the keep-out | about 52% | not run on route 14 (792,950 um2 of cells, 51.04% on release 1.2) | `check-layout` |
+| Utilization without the keep-out | about 52% | 49.79% (784,828 um2 of cells) | `check-layout` |
 | Idle standard-cell power | <= 15% of full load (plan 10%) | 8.7% (routed, SPEF) | `check-power` |
-| Partial-load power | <= 40% of full load | 24.5% (routed, SPEF) | `check-power` |
+| Partial-load power | <= 40% of full load | 24.6% (routed, SPEF) | `check-power` |
 | Flops behind a clock gate | >= 90% | 99.2% (6,942 of 7,000) | `check-gating` |
 | Search datapath held outside a search | no toggles | 0 toggles in idle and accumulate | `check-isolation` |
 | Branch clocks at idle | stopped | 0 toggles on all 19 branch gates | `check-isolation` |
 | Ordered command latency (specification 5.4) | mark at edge 6 or 7, effect by edge 8 | mark at edge 6, effect by edge 7 (80 commands) | `check-command-latency` |
-| Latest `clk` register, slow corner (plan) | <= 3.3 ns | 3.543 ns, missed | `check-layout` |
-| Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.451 ns, missed | last fix's reading |
-| Clock group at idle, typical corner (plan) | <= 1.2 mW | 1.535 mW, missed | `check-power` |
-| Keep-out 200 x 200 um, TopMetal2 | no cells or wires, nothing drawn | not run on route 14 | `check-layout` |
-| Static IR drop | <= 2% per rail | 0.059% VDD, 0.063% VSS | sign-off (ir) |
+| Latest `clk` register, slow corner (plan) | <= 3.3 ns | 3.064 ns | `check-layout` |
+| Clock-gate enables, slow corner (plan) | slack >= +0.50 ns | +0.640 ns | `make gate-paths` on the sign-off database |
+| Clock group at idle, typical corner (plan) | <= 1.2 mW | 1.499 mW, missed | `check-power` |
+| Keep-out 200 x 200 um, TopMetal2 | no cells or wires, nothing drawn | none in the keep-out, no TopMetal2 shape | `check-layout` |
+| Static IR drop | <= 2% per rail | 0.050% VDD, 0.053% VSS | sign-off (ir) |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off (electrical) |
-| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 174.8 ps at one pin, missed; 0.161 ns | sign-off (clocks) |
+| Clock-pin slew, port skew | <= 150 ps, <= 0.5 ns | 85.9 ps; 0.156 ns | sign-off (clocks) |
 | Antennas | ratio <= 200 | none over | sign-off (antenna) |
 | DRC, LVS | clean | both clean (the kit's main rules) | sign-off (drc, lvs) |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off (coverage) |
