@@ -30,8 +30,11 @@ in the working checkout gave
     SIGNOFF PASS tbs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and every own check passed in the same run: scan shift, the four-state check, power of the three
-loads, gating, isolation, the layout checks and the command latency. `signoff/pending` is empty,
-and `runs/signoff.csv` holds the run's figures. Later commits change documents and records only.
+loads, gating, isolation, the layout checks and the command latency. That run read the files of
+commit `649f7de`, whose `signoff/pending` is empty. A first run on the same database failed only
+because route 14's pending slew row no longer matched a failure. `runs/signoff.csv` holds the
+figures of the passing run, and later commits change documents and records only. `make handoff`
+then wrote and checked the views from the same database.
 
 Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
 `a4bb1e1`, doc/plan.rst section 8), the reference model and the twelve-run testbench with the
