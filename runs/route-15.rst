@@ -192,11 +192,39 @@ flow/libs.mk sets them, was::
    always-running tree                          0.7755     0.6271     0.0001     1.4026  94.16%  1.0000
    idle     parts     1.4895 mW   Clock group     1.4895 mW   difference +0.000%
 
-7. Not run
+7. Hold cells
+=============
+
+``make hold-census`` on the sign-off database counted 1,140 hold cells (17,487 um2), 40 over the
+plan's budget of 1,100 (doc/plan.rst, Table 10). Table 4 gives them by class.
+
+.. table:: Table 4. Hold cells of route 15 by class
+
+   ===================================  ======  ========
+   Class                                Budget  Route 15
+   ===================================  ======  ========
+   ``ev_data``, ``cmd_*``, ``scan_in``  220     141
+   macro input                          336     293
+   scan hop                             150     239
+   register to register                 400     466
+   other                                --      1
+   total                                1,100   1,140
+   ===================================  ======  ========
+
+The last fix placed 755 of them, the final stage 116, the tree stage 225 and the global-route stage
+44. The census reads 155 scan-hop cells and 251 register-to-register cells as spare on the routed
+database, so the classes over budget carry cells that their paths no longer need.
+
+::
+
+   HOLD cells total 1140 17487.2 um2, delay cells on clock nets left out 234
+   HOLD surplus scan hop               given   53.481 needed    1.882 ns,  155 spare cells
+   HOLD surplus register to register   given  100.139 needed    6.522 ns,  251 spare cells
+
+8. Not run
 ==========
 
-The release run from a clean clone, the kit's extra DRC decks and ``make hold-census`` were not
-run on route 15. ``make -o eco handoff`` and ``make -o eco handoff-bad`` ran on its database after the sign-off
+The release run from a clean clone and the kit's extra DRC decks were not run on route 15. ``make -o eco handoff`` and ``make -o eco handoff-bad`` ran on its database after the sign-off
 run and gave::
 
    CHECK handoff /tmp/tbs-flow-f2af6c097ab8/build/handoff: all views present and complete

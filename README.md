@@ -56,8 +56,11 @@ Open:
   (runs/route-15.rst, section 4).
 - Route 15 is not a release. The last release made from a clean clone with `--release` is release
   1.2 (`9ab3876`, below), whose RTL (`163c2ad`) has the four faults that route 15 repairs
-  (doc/design_review.rst, Table 8, M1 to M4). The kit's extra DRC decks and `make hold-census`
-  have not been run on route 15.
+  (doc/design_review.rst, Table 8, M1 to M4). The kit's extra DRC decks have not been run on
+  route 15.
+- Route 15 carries 1,140 hold cells against the plan's budget of 1,100, with the scan hops (239 of
+  150) and register-to-register paths (466 of 400) over it (`make hold-census`, runs/route-15.rst,
+  section 7).
 - The bench builds only `FIFO_DEPTH` 8. The new cases were also run at depths 4 and 12 in builds
   outside the repository, and the front-end rule of section 3.3 is a rule on the stimulus, so no
   run offers overlapping frames.
