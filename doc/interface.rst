@@ -271,9 +271,10 @@ effect. Every event accepted before the mark has then left the merge, and no lat
 The decoder waits, taking no word, in two cases. Four marks of ordered commands can be placed and
 not yet passed, so the decoder waits while the commands decoded and not yet passed would fill them.
 The last word of a WINDOW, THRESH or CONTROL packet waits while an APPLY ahead of it has not taken
-effect, so that the APPLY copies the staged set as it stood at the APPLY. A command accepted while
-the decoder waits is marked at the sixth or seventh edge after the wait ends, counted as if it had
-been accepted then.
+effect, so that the APPLY copies the staged set as it stood at the APPLY. A command that a wait
+holds is marked at the fourth rising edge of ``clk`` after the edge at which the merge passes the
+mark that ends the wait, one edge later for each word taken from the command FIFO ahead of it after
+the wait, and never before the sixth edge after its last word was accepted.
 
 The effect of a command is therefore ordered by time against events accepted more than 32 core cycles
 before or after its last word was accepted at the command port, or after the end of a wait that held
@@ -364,12 +365,13 @@ about 415.
 --------------
 
 Replay of frame *N* is cut when frame *N+1* closes, because the event bank of *N* then becomes the
-write bank. Band and event packets of *N* that have not reached the downlink output stage are
-dropped. ``cut`` is the number of stored records of *N* not yet handed to the output stage, where a
-record outside every band counts as handed over once it has been tested. When no beam of *N* has a
-band, no record is tested and every one counts as handed over when the replay starts. If band
-packets were cut, ``cut`` equals the stored count. Packets already in the output stage (the output
-register and the skid buffer) are always sent.
+write bank. The cut takes effect one edge after the close edge of section 8.2, so a packet of *N*
+handed to the output stage at that edge is still sent. Band and event packets of *N* that have not
+reached the downlink output stage are dropped. ``cut`` is the number of stored records of *N* not
+yet handed to the output stage, where a record outside every band counts as handed over once it has
+been tested. When no beam of *N* has a band, no record is tested and every one counts as handed over
+when the replay starts. If band packets were cut, ``cut`` equals the stored count. Packets already
+in the output stage (the output register and the skid buffer) are always sent.
 
 The status packet of *N* is then placed in a two-entry status queue, which is sent ahead of the band
 packets of *N+1*. If the queue is full, the status of *N* is dropped and the receiver sees a gap in
@@ -393,6 +395,12 @@ Reset          Effect
                The configuration, ``apply_count``, ``cmd_errors``, command marks already placed, a
                pending close and all other core state are kept.
 =============  ==================================================================================
+
+At the rated clocks, ``ev_ready`` rises at the 387th rising edge of ``clk`` after ``rst_n`` is
+released, the edge at which the clear ends and a close that it held is applied, and ``cmd_ready``
+rises at the fifth rising edge of ``cmd_clk`` after the later release of the two resets when the
+command FIFO has room, each up to one edge later when a release meets a synchronizer's sampling
+edge.
 
 No port accepts a transfer while the logic behind it is in reset. ``ev_ready`` and ``dl_valid`` are
 low while the core is in reset. ``cmd_ready`` is low while either reset or its synchronized copy in
