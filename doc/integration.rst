@@ -42,7 +42,8 @@ sign-off reads. Table 1 lists them with the corner or mode that each one serves.
    ``tbs_power.csv``   typical       power by load and group, supply current and static drop
                                      per rail (section 5)
    ``tbs_clocks.csv``  every corner  clock insertion delay and port-register skew (section 3)
-   ``tbs_views.txt``   index         each file with its corner or mode and its SHA-256
+   ``tbs_views.txt``   index         each file with its corner or mode and its SHA-256, and the
+                                     cell Liberty of each corner with its revision and SHA-256
    ==================  ============  ==========================================================
 
 The timing models serve a chip that times the block as a cell. The netlist, the SPEF files and the
@@ -441,7 +442,9 @@ the chip may release them together or in either order. No port accepts a transfe
 behind it is in reset, and ``cmd_ready`` stays low while either reset or its synchronized copy in
 the other clock is asserted, so commands sent early simply wait. ``rst_n`` clears every
 configuration copy, and the configuration must be sent again after it. ``cmd_rst_n`` alone keeps
-the configuration and loses only the words in the command FIFO and a partial packet.
+the configuration, the command marks already placed and a pending close. It loses the words in the
+command FIFO and a partial packet, and an ordered command decoded in the last two cycles before it
+may be lost.
 
 6.2 Scan chains
 ---------------
@@ -533,8 +536,9 @@ alone on a folder with ``make handoff-check HANDOFF_DIR=folder``. Table 16 lists
    View                  Holds
    ====================  ===========================================================================
    every file            present and not empty
-   ``tbs_views.txt``     a header that names a commit and no absolute path, and every other view
-                         listed with its digest
+   ``tbs_views.txt``     a header that names a commit and no absolute path, every other view
+                         listed with its digest, and the cell Liberty of each corner named as
+                         flow/libs.mk names it, with the digest of that file
    ``tbs.gds``           begins with a GDSII header record
    ``tbs.v``             contains ``module tbs``
    ``tbs.lef``           ``MACRO tbs`` with a SIZE and ``PIN clk``, every signal pin on its edge of
@@ -564,5 +568,5 @@ with the typical SPEF removed, the shift SDC emptied, the clock pin renamed and 
 obstruction added in the LEF, the slow model put in place of the fast one under the fast
 corner's name, the leakage of the partial load blanked in ``tbs_power.csv`` and the typical
 ``cmd_clk`` row left out of ``tbs_clocks.csv``, an absolute path in the header of
-``tbs_views.txt`` and the commit taken out of the header of ``tbs_power.csv``. It succeeds only if
-the check fails on each of them.
+``tbs_views.txt``, a wrong digest of the fast cell Liberty in the index and the commit taken out of
+the header of ``tbs_power.csv``. It succeeds only if the check fails on each of them.
