@@ -7,15 +7,13 @@ with eight SRAM macros, two asynchronous clocks (``clk`` at 115 MHz and ``cmd_cl
 and two modes, functional and scan shift. Its ports are specified in
 the Fecamp-TBS Interface Specification and its floorplan and clocking in the Fecamp-TBS Design Plan.
 These notes give what the chip needs to place, connect and time the block. Every measured figure
-in them comes from the release run of release 1.2, ``make signoff`` with ``--release`` on a clean
-clone of commit ``9ab3876``, followed by ``make handoff`` in the same clone (runs/release-1.2.rst).
-Release 1.2 has the ports, outline, pins and RTL of releases 1.0 and 1.1 and a clock tree of
-lower latency: the chip balances against a ``clk`` insertion delay about 0.94 ns shorter at the
-slow corner than release 1.1's (section 3.2). Route 15 of the working checkout, on the RTL of
-``a4bb1e1`` with the merge and command order of the Interface Specification (sections 3.3, 4.1 and
-5.4), keeps these ports, outline, pins and supplies. Its ``clk`` tree arrives 0.07 ns earlier at
-the latest register than release 1.2's at the slow corner. It is not yet released, and its own
-timing and power figures are in runs/route-15.rst.
+in them comes from the release run of release 1.3, ``make signoff`` with ``--release`` on a clean
+clone of commit ``28cb2bb``, followed by ``make handoff`` in the same clone
+(runs/release-1.3.rst). Release 1.3 has the RTL of ``a4bb1e1``, with the merge and command order
+of the Interface Specification (sections 3.3, 4.1 and 5.4), and the ports, outline, pins and
+supplies of releases 1.0 to 1.2. Its abstract is the same file as release 1.2's, and its
+constraints keep the clocks and port budgets of those releases. The chip balances against a
+``clk`` insertion delay 0.07 ns shorter at the slow corner than release 1.2's (section 3.2).
 
 1. Views
 ========
@@ -119,7 +117,7 @@ Table 3 gives what each layer holds and what the abstract shows.
 
 TopMetal2 is left to the chip, which may route signals and supply over the whole block on it. The
 block draws nothing on TopMetal2, in the database or in the GDS, and ``check-topmetal2`` found no
-shape there in the release run (runs/release-1.2.rst). Over the block the chip must keep to the
+shape there in the release run (runs/release-1.3.rst). Over the block the chip must keep to the
 rules below.
 
 * The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider than 5 um and they run
@@ -202,7 +200,7 @@ The resets and the scan chains are given in section 6.
 -------------------------
 
 The chip's clock tree must allow for the insertion delay of Table 6, measured by the clock tree
-check on the release run (runs/release-1.2.rst) and written to ``tbs_clocks.csv``. The delay counts
+check on the release run (runs/release-1.3.rst) and written to ``tbs_clocks.csv``. The delay counts
 from the clock edge at the port, driven by ``sg13g2_buf_4`` as in the constraints, to the clock pin
 of every register. It is the mean of the early and late arrival, so the 5% on-chip variation
 cancels. The slow and fast corners read the extraction scaled by 1.12 and 0.88, as sign-off and the
@@ -213,25 +211,26 @@ timing models do, and the typical corner the nominal one.
    ===========  ======  =========  ========  =====  ======
    Clock        Corner  Registers  Earliest  Mean   Latest
    ===========  ======  =========  ========  =====  ======
-   ``clk``      slow    7,231      2.833     3.011  3.131
-   ``clk``      typ     7,231      1.763     1.871  1.960
-   ``clk``      fast    7,231      1.155     1.236  1.324
-   ``cmd_clk``  slow    144        0.719     0.775  0.809
-   ``cmd_clk``  typ     144        0.449     0.488  0.509
-   ``cmd_clk``  fast    144        0.304     0.327  0.339
+   ``clk``      slow    6,856      2.785     2.941  3.064
+   ``clk``      typ     6,856      1.722     1.829  1.902
+   ``clk``      fast    6,856      1.136     1.208  1.266
+   ``cmd_clk``  slow    144        0.737     0.797  0.813
+   ``cmd_clk``  typ     144        0.457     0.500  0.511
+   ``cmd_clk``  fast    144        0.306     0.334  0.341
    ===========  ======  =========  ========  =====  ======
 
-The earliest ``clk`` register is ``u_event_buf.frame_overflow[5]`` at the slow and typical
-corners and ``u_event_buf.macro_capture[2].fields[33]`` at the fast corner. The latest is
-``u_band.band_row[0].stored_first[30]`` at the slow corner and ``u_event_buf.last_read[2]`` at
-the others. The 12 macro clock pins lie inside the ``clk`` spread, which is 0.297, 0.196 and
-0.169 ns and within the plan's budget of 0.5 ns at every corner. The mean ``clk`` insertion fell
-from 3.955, 2.427 and 1.580 ns in release 1.1 to 3.011, 1.871 and 1.236 ns, and the latest
-register is within the plan's latency budget of 3.3, 2.10 and 1.40 ns (Fecamp-TBS Design Plan,
-section 2.4). On ``cmd_clk`` the latest register is ``u_cmd_cdc.entry_storage[3].stored[31]`` at
-every corner. The timing models give the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` without the port's driving cell (section 4.2), which is about 0.2 ns less
-at the slow corner.
+The earliest ``clk`` register is ``lane_fifo[3].u_fifo.head_entry[6]`` at every corner. The
+latest is ``u_frame_ctrl.done_stored[0]`` at the slow corner, ``u_frame_ctrl.done_stored[11]`` at
+the typical corner and ``u_order.port_tag[2]`` at the fast corner. The 12 macro clock pins lie
+inside the ``clk`` spread, which is 0.279, 0.181 and 0.131 ns and within the plan's budget of
+0.5 ns at every corner. The mean ``clk`` insertion is 2.941, 1.829 and 1.208 ns, against 3.011,
+1.871 and 1.236 ns in release 1.2, and the latest register is within the plan's latency budget of
+3.3, 2.10 and 1.40 ns (Fecamp-TBS Design Plan, section 2.4). On ``cmd_clk`` the latest register
+is ``u_cmd_cdc.entry_storage[3].stored[0]`` at the slow and typical corners and
+``u_cmd_cdc.entry_storage[3].stored[8]`` at the fast corner. The timing models give the same tree
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` without the port's driving cell
+(section 4.2), which is 0.16 ns less on ``clk`` and 0.09 ns less on ``cmd_clk`` at the slow
+corner.
 
 3.3 Port budgets
 ----------------
@@ -264,7 +263,7 @@ report of two unconstrained inputs names exactly these.
 
 The budgets hold only while every port register is clocked close to the mean arrival that they count
 from. Table 8 gives the mean and the largest departure from it in the functional mode, from the
-sign-off report of the release run (runs/release-1.2.rst), against the limits that sign-off applies.
+sign-off report of the release run (runs/release-1.3.rst), against the limits that sign-off applies.
 The shift mode has the same tree and a limit of 1.2 ns.
 
 .. table:: Table 8. Port-register skew, release run, functional mode (ns)
@@ -272,12 +271,12 @@ The shift mode has the same tree and a limit of 1.2 ns.
    ===========  ======  ==============  =====  =====  =====  ===========================================
    Clock        Corner  Port registers  Mean   Skew   Limit  Register farthest from the mean
    ===========  ======  ==============  =====  =====  =====  ===========================================
-   ``clk``      slow    2,523           3.011  0.129  0.5    ``lane_fifo[5].u_fifo.head_entry[11]``
-   ``clk``      typ     2,523           1.871  0.084  0.5    ``u_event_buf.macro_capture[2].fields[14]``
-   ``clk``      fast    2,523           1.236  0.071  0.5    ``u_event_buf.macro_capture[2].fields[14]``
-   ``cmd_clk``  slow    130             0.775  0.048  0.6    ``u_link_write_reset.first_stage``
-   ``cmd_clk``  typ     130             0.488  0.035  0.6    ``u_link_write_reset.first_stage``
-   ``cmd_clk``  fast    130             0.327  0.021  0.6    ``u_link_write_reset.first_stage``
+   ``clk``      slow    2,119           2.941  0.156  0.5    ``lane_fifo[3].u_fifo.head_entry[6]``
+   ``clk``      typ     2,119           1.829  0.107  0.5    ``lane_fifo[3].u_fifo.head_entry[6]``
+   ``clk``      fast    2,119           1.208  0.072  0.5    ``lane_fifo[3].u_fifo.head_entry[6]``
+   ``cmd_clk``  slow    130             0.797  0.060  0.6    ``u_cmd_cdc.cmd_ready``
+   ``cmd_clk``  typ     130             0.500  0.043  0.6    ``u_cmd_cdc.cmd_ready``
+   ``cmd_clk``  fast    130             0.334  0.028  0.6    ``u_cmd_cdc.cmd_ready``
    ===========  ======  ==============  =====  =====  =====  ===========================================
 
 3.5 SDC files
@@ -328,8 +327,10 @@ insertion delay of ``clk`` and ``cmd_clk`` is given as ``min_clock_tree_path`` a
 leaves out the block's port delays, loads and on-chip variation derates, so the chip applies its
 own. It does count an input's driving cell into every arc that starts there, the clock insertion
 included, so the models are written without the ``set_driving_cell`` of the constraints and the
-chip's own drivers apply. With the constraints' ``sg13g2_buf_4`` left on the ports, every arc of the slow
-model moved by 0.21 to 0.24 ns, as if the clock arrived that much later. The models list ``VDD`` and ``VSS`` as input pins without arcs.
+chip's own drivers apply. With the constraints' ``sg13g2_buf_4`` left on the ports, every
+clock-to-output arc of the slow model moved 0.16 ns later on ``clk`` and 0.09 ns on ``cmd_clk``, as
+if the clock arrived that much later, and the setup and hold arcs moved by up to 0.14 ns. The
+models list ``VDD`` and ``VSS`` as input pins without arcs.
 
 4.3 Parasitics
 --------------
@@ -347,7 +348,7 @@ those pins (STA-1648, STA-1650) and skips them.
 5.1 Power by load
 -----------------
 
-The power was measured on the routed netlist of the release run (runs/release-1.2.rst) with its
+The power was measured on the routed netlist of the release run (runs/release-1.3.rst) with its
 extracted parasitics, by ``report_power`` on the activity of the testbench's three power runs, each
 over the window in which its load holds. Table 10 gives it by ``report_power`` group. The clock,
 sequential, combinational and macro columns are internal and switching power, and the leakage of
@@ -358,20 +359,19 @@ every group is gathered in its own column, so each total is the sum of its row.
    =======  =====  ==========  =============  =========  =======  =========
    Load     Clock  Sequential  Combinational  Macro (e)  Leakage  Total (e)
    =======  =====  ==========  =============  =========  =======  =========
-   idle     0.919  0.186       0.000          0.000      0.014    1.119
-   partial  2.289  1.571       0.608          0.415      0.015    4.898
-   full     9.143  7.832       3.337          5.219      0.015    25.547
+   idle     1.498  0.261       0.000          0.000      0.013    1.772
+   partial  2.793  1.559       0.631          0.416      0.013    5.412
+   full     9.273  7.538       3.507          5.218      0.014    25.549
    =======  =====  ==========  =============  =========  =======  =========
 
 Figures marked (e) are estimates. The macro power rests on the kit's typical SRAM Liberty views
 (``RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C`` and
 ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``), whose internal power is one scalar value per
 pin event, and no other corner was measured. The leakage column holds 0.003 mW of SRAM leakage
-from the same views. The standard-cell power, which the power targets are set on, is 1.117, 4.480
-and 20.325 mW, so idle is 5.5% and partial load 22.0% of full load against limits of 15% and
-40%. The clock network takes 9.143 mW at full load and 0.919 mW at idle, against 11.071 and
-1.773 mW in release 1.1 and 18.642 and 3.104 mW in release 1.0. Table 11 gives the conditions of
-each load.
+from the same views. The standard-cell power, which the power targets are set on, is 1.769, 4.993
+and 20.328 mW, so idle is 8.7% and partial load 24.6% of full load against limits of 15% and
+40%. The clock network takes 9.273 mW at full load and 1.498 mW at idle, against 9.143 and
+0.919 mW in release 1.2. Table 11 gives the conditions of each load.
 
 .. table:: Table 11. Conditions of the power figures
 
@@ -381,12 +381,12 @@ each load.
    =========  ==================  =======================  ===========  ===========
    idle       ``test=idle``       4,339.3 to 30,427.3      115.0        50.0
    partial    ``test=partial``    5,930.7 to 89,342.7      115.0        50.0
-   full       ``test=workload``   11,174.4 to 107,804.3    115.0        50.0
+   full       ``test=workload``   11,174.4 to 107,969.5    115.0        50.0
    =========  ==================  =======================  ===========  ===========
 
 Every load was measured at the typical corner, with ``sg13g2_stdcell_typ_1p20V_25C`` at a supply
 of 1.20 V and 25 C and the nominal extraction. The clock rates are counted from the activity of
-each window. The windows hold 3,000, 9,593 and 11,113 ``clk`` cycles. The idle run has clocks
+each window. The windows hold 3,000, 9,593 and 11,132 ``clk`` cycles. The idle run has clocks
 running, no events and no search, and the partial run two beams at one event every eight cycles.
 ``tbs_power.csv`` holds this table and the one of section 5.2, with the SRAM views of each load.
 
@@ -395,8 +395,8 @@ running, no events and no search, and the partial run two beams at one event eve
 
 The block has one supply pair, so ``VDD`` and ``VSS`` carry the same current. Table 12 gives the
 current and the static drop of each rail from the sign-off report of the release run
-(runs/release-1.2.rst). Sign-off computes the drop from its own power of the whole ``test=workload``
-run (130,987.8 ns, 21.07 mW at the typical corner), with an ideal supply along every TopMetal1 pin
+(runs/release-1.3.rst). Sign-off computes the drop from its own power of the whole ``test=workload``
+run (130,987.8 ns, 21.34 mW at the typical corner), with an ideal supply along every TopMetal1 pin
 strap. The chip's share is what the 2% limit leaves to the chip's grid down to the straps.
 
 .. table:: Table 12. Supply current and static drop, release run
@@ -405,15 +405,15 @@ strap. The chip's share is what the 2% limit leaves to the chip's grid down to t
    Rail    Current (mA)  Worst drop  Worst drop  Average drop  Chip's share  Worst point (um)
                          (mV)        (%)         (mV)          (%)
    ======  ============  ==========  ==========  ============  ============  ================
-   VDD     17.56         0.589       0.049       0.057         1.951         1,493.8, 528.9
-   VSS     17.56         0.609       0.051       0.058         1.949         1,874.1, 857.9
+   VDD     17.79         0.598       0.050       0.059         1.950         770.5, 665.6
+   VSS     17.79         0.633       0.053       0.060         1.947         2,275.9, 872.9
    ======  ============  ==========  ==========  ============  ============  ================
 
-The sustained full load of Table 10 draws 25.55 mW, 21% more than the whole run, which is about
-21.3 mA a rail. Scaled by the same ratio, the worst drop would be about 0.71 mV on ``VDD`` and
-0.74 mV on ``VSS`` (0.062%). These two figures are estimates, because no drop analysis ran on
+The sustained full load of Table 10 draws 25.55 mW, 20% more than the whole run, which is about
+21.3 mA a rail. Scaled by the same ratio, the worst drop would be about 0.72 mV on ``VDD`` and
+0.76 mV on ``VSS`` (0.063%). These two figures are estimates, because no drop analysis ran on
 that activity. The worst points lie at a balancing stage of the clock tree (``VDD``) and at a
-hold cell (``VSS``).
+buffer on a data output of an event macro (``VSS``).
 
 6. Resets and scan
 ==================
@@ -449,26 +449,27 @@ may be lost.
 6.2 Scan chains
 ---------------
 
-Table 14 gives the eight scan chains of the release run (runs/release-1.2.rst), whose lengths the
+Table 14 gives the eight scan chains of the release run (runs/release-1.3.rst), whose lengths the
 scan shift check measured on the routed netlist. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain crosses between the clocks.
 
 .. table:: Table 14. Scan chains, release run
 
-   ======  ===========  ========  ===============  ================
-   Chain   Clock        Length    Scan input       Scan output
-   ======  ===========  ========  ===============  ================
-   0 to 6  ``clk``      1,033     ``scan_in[k]``   ``scan_out[k]``
-   7       ``cmd_clk``  144       ``scan_in[7]``   ``scan_out[7]``
-   ======  ===========  ========  ===============  ================
+   ==========  ===========  ========  ===============  ================
+   Chain       Clock        Length    Scan input       Scan output
+   ==========  ===========  ========  ===============  ================
+   0, 1, 3, 5  ``clk``      979       ``scan_in[k]``   ``scan_out[k]``
+   2, 4, 6     ``clk``      980       ``scan_in[k]``   ``scan_out[k]``
+   7           ``cmd_clk``  144       ``scan_in[7]``   ``scan_out[7]``
+   ==========  ===========  ========  ===============  ================
 
 The tester shifts with ``scan_en`` and ``test_mode`` high, which is the shift mode of Table 5,
 and both clocks at 40 ns (25 MHz). It must hold ``rst_n`` and ``cmd_rst_n`` high while it shifts,
 because ``test_mode`` routes both resets past their synchronizers straight to the flops. All eight
-chains shift at once, so a load or unload takes 1,033 cycles (41.3 us). ``scan_in`` is applied and
+chains shift at once, so a load or unload takes 980 cycles (39.2 us). ``scan_in`` is applied and
 ``scan_out`` sampled within the shift budgets of Table 7 (10 ns outside the block). The scan
-shift check drove both clocks in phase, changed ``scan_in`` at the falling edge, and passed 12 loads
-of 1,129 cycles through every chain with each of the 7,375 registers in its recorded place. The
+shift check drove both clocks in phase, changed ``scan_in`` at the falling edge, and passed 11 loads
+of 1,076 cycles through every chain with each of the 7,000 registers in its recorded place. The
 order of the registers in each chain is in ``scan_chains.txt`` of the routed results, one line per
 register in shift order from the scan input.
 
@@ -501,7 +502,7 @@ folder and runs no flow stage. Table 15 lists the settings.
 The target removes the old views, copies the GDS and the netlist, extracts the three SPEF files
 and then writes the abstract, the three timing models and the two SDC files, each in its own
 session of ``flow/handoff.tcl``. It then writes ``tbs_views.txt`` and runs the check of
-section 8, which removes the index again if it fails. At 4 threads and 2 sessions at once the whole target takes about 90 s.
+section 8, which removes the index again if it fails. At 4 threads and 2 sessions at once the whole target took 180 s in the release run.
 
 ``flow/handoff_figures.py`` writes ``tbs_power.csv`` and ``tbs_clocks.csv`` in the same target,
 or alone with ``make handoff-figures``. It runs no tool and only reads the reports of Table 15.
@@ -522,7 +523,7 @@ clock figures follow the extraction that the clock tree check read at each corne
 ``parasitics`` column names. The own checks of ``make signoff`` read the nominal extraction at
 every corner unless ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` name the scaled files, which
 ``make signoff`` does. The release run wrote both files from its own reports, and its database
-is the same file as route 10's (runs/release-1.2.rst).
+is the same file as route 15's (runs/release-1.3.rst).
 
 8. Checks
 =========

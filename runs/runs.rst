@@ -30,7 +30,8 @@ on the record of release 1.2. Route 13 is the first candidate of release 1.3, wh
 failed on the record alone before its figures were recorded again. Route 14 is the layout of the
 RTL with the repaired merge and command order and eight-deep lane FIFOs, whose sign-off failed on
 the clock-pin slew of one register. Route 15 is that RTL with the clock balancing trimmed to
-convergence and the balanced nets split to span.
+convergence and the balanced nets split to span, and rel-1.3 the release run of release 1.3,
+whose last-fix database is route 15's.
 
 WNS is the figure of each run's record, in the mode named above. Func WNS is the worst setup slack
 of the functional mode at the slow corner, with ``scan_en`` and ``test_mode`` held low as sign-off
@@ -83,4 +84,5 @@ routes 5 and 6, sign-off's own extraction reads 0.17 to 0.18 ns faster than the 
    route-13  sign-off   +0.406    --             0.0       +0.100     0         0    809,117     route-13.rst
    route-14  sign-off   +0.338    --             0.0       +0.099     0         0    792,950     route-14.rst
    route-15  sign-off   +0.477    --             0.0       +0.087     0         0    784,828     route-15.rst
+   rel-1.3   sign-off   +0.477    --             0.0       +0.087     0         0    784,828     release-1.3.rst
    ========  =========  ========  =============  ========  =========  ========  ===  ==========  ======================

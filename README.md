@@ -12,34 +12,39 @@ arrives as typed packets on a 32-bit command stream in its own clock domain. The
 level in IHP SG13G2 with eight SRAM macros, built for 115 MHz at the slow corner. Because it is one
 level, sign-off's timing is already flat.
 
-![Route 15: histogram macros left, event macros right, keep-out at the north-east](runs/route-15.png)
+![Release 1.3: histogram macros left, event macros right, keep-out at the north-east](runs/route-15.png)
 
-*Route 15, the layout of the repaired RTL, registers coloured by unit (runs/route-15.rst). The
-clock tree is drawn in runs/route-15-clock.png.*
+*Release 1.3, drawn from route 15's database, which is the release database, registers coloured
+by unit (runs/route-15.rst). The clock tree is drawn in runs/route-15-clock.png.*
 
 ## Status
 
-The figures below come from route 15 (runs/route-15.rst): the RTL of `a4bb1e1`, whose merge,
-command order and replay follow the Interface Specification (sections 3.3, 4.1, 5.4 and 8.3) and
-whose lane FIFOs are eight deep, laid out by the flow of commit `7a08fd7`. That flow trims the
-clock balancing on global routes until the latest sink stops moving and splits the balanced clock
-nets to span, which mends route 14's slew pin and late tree (runs/route-14.rst). `make eco
-THREADS=8` from an empty `build/` and then `make -o eco signoff THREADS=8 SIGNOFF_FLAGS=--record`
-in the working checkout gave
+Release 1.3 is commit `28cb2bb` (runs/release-1.3.rst). It carries the RTL of `a4bb1e1`, whose
+merge, command order and replay follow the Interface Specification (sections 3.3, 4.1, 5.4 and
+8.3) and whose lane FIFOs are eight deep, laid out by the flow of commit `7a08fd7`. That flow
+trims the clock balancing on global routes until the latest sink stops moving and splits the
+balanced clock nets to span (runs/route-14.rst, runs/route-15.rst). On a clean clone of that
+commit beside the working checkout, so that the locked limits were compared,
 
-    SIGNOFF PASS tbs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+gave
+
+    SIGNOFF PASS tbs: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and every own check passed in the same run: scan shift, the four-state check, power of the three
-loads, gating, isolation, the layout checks and the command latency. That run read the files of
-commit `649f7de`, whose `signoff/pending` is empty. A first run on the same database failed only
-because route 14's pending slew row no longer matched a failure. `runs/signoff.csv` holds the
-figures of the passing run, and later commits change documents and records only. `make handoff`
-then wrote and checked the views from the same database.
+loads, gating, isolation, the layout checks and the command latency. `make handoff` and `make
+handoff-bad` then passed in the same clone. The flow stages of that clone were built from an
+empty `build/` at eight threads in a first clean clone and kept by their input digests. Every
+stage database equals route 15's byte for byte but the global-route database, whose difference
+does not reach the detailed route (runs/release-1.3.rst, section 3). The figures below are the
+release run's, and `runs/signoff.csv` holds route 15's, which the release run's `record` check
+found within 2%. Later commits change documents and records only.
 
 Closed: the specification, the design plan and the review tables (`doc/`), the RTL (frozen at
 `a4bb1e1`, doc/plan.rst section 8), the reference model and the twelve-run testbench with the
 cases of the Fecamp-TBS Design Review, Table 8, coverage and mutants, the constraints of both modes,
-the floorplan on the outline at freeze and route 15's sign-off. The last-fix stage
+the floorplan on the outline at freeze and release 1.3's sign-off. The last-fix stage
 (`flow/eco_routed.tcl`) is part of the flow, and no ECO script or patch of an earlier layout is
 kept apart from it.
 
@@ -54,13 +59,12 @@ Open:
 - The trim on global routes ends on the first round that moves the latest sink later and keeps
   that round, so route 15's balancing target stands 36 ps above its best round
   (runs/route-15.rst, section 4).
-- Route 15 is not a release. The last release made from a clean clone with `--release` is release
-  1.2 (`9ab3876`, below), whose RTL (`163c2ad`) has the four faults that route 15 repairs
-  (doc/design_review.rst, Table 8, M1 to M4). The kit's extra DRC decks have not been run on
-  route 15.
-- Route 15 carries 1,140 hold cells against the plan's budget of 1,100, with the scan hops (239 of
-  150) and register-to-register paths (466 of 400) over it (`make hold-census`, runs/route-15.rst,
-  section 7).
+- The kit's extra DRC decks ran on the release layout, and every deck that finished drew no
+  marker, but the deck of LU.c and LU.c1 had not finished after 287 minutes when the session
+  ended, so those two rules are not checked on release 1.3 (runs/release-1.3.rst, section 6).
+- Release 1.3 carries 1,140 hold cells against the plan's budget of 1,100, with the scan hops (239 of
+  150) and register-to-register paths (466 of 400) over it (`make hold-census` in the release clone,
+  runs/release-1.3.rst, section 4).
 - The bench builds only `FIFO_DEPTH` 8. The new cases were also run at depths 4 and 12 in builds
   outside the repository, and the front-end rule of section 3.3 is a rule on the stimulus, so no
   run offers overlapping frames.
@@ -68,14 +72,15 @@ Open:
   the test pin of lane 1's branch clock gate held at 1, changes only power, and the own isolation
   check holds that rule on the netlist for the idle window alone.
 - The kit's extra DRC rules are not part of the sign-off, as a release of over 10,000 cells leaves
-  them out (`signoff/tbs.toml`); they were run deck by deck on the GDS of each release up to 1.2.
+  them out (`signoff/tbs.toml`); they were run deck by deck on the GDS of each release, with
+  LU.c and LU.c1 unfinished on release 1.3.
   DRC density is not checked: the block is delivered unfilled, and the density rules apply to the
   filled chip.
 
 ## Targets and results
 
-Every figure below comes from route 15's sign-off run and the own checks of the same run unless the
-last column names another run.
+Every figure below comes from release 1.3's sign-off run and the own checks of the same run unless
+the last column names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -106,7 +111,17 @@ last column names another run.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | sign-off (mutants) |
 
 The block is one flat level, so sign-off's timing is already flat. The power figures handed to
-the chip are release 1.2's, in doc/integration.rst, section 5.
+the chip are release 1.3's, in doc/integration.rst, section 5.
+
+## Release 1.3
+
+Release 1.3 is commit `28cb2bb` (runs/release-1.3.rst). It is the first release of the repaired
+RTL (`a4bb1e1`; doc/design_review.rst, Table 8, M1 to M4) on the outline, pins, supplies and
+abstract of release 1.2. Against release 1.2 it has 375 registers and 50,106 um2 of cell area
+fewer, 0.058 ns more setup slack, a `clk` tree 0.07 ns earlier at the slow corner and 1,452 hold
+cells fewer, and 13 ps less hold slack. Its Clock group at idle is 0.58 mW higher, because the
+always-running tree now clocks the order unit's port registers as well (runs/route-15.rst,
+section 6).
 
 ## Release 1.2
 
@@ -136,7 +151,7 @@ leave alone, and the last-fix stage repairs setup, the gate enables and hold to 
 from the gap between the flow's and sign-off's timing (doc/plan.rst, sections 2.4 and 3.6;
 runs/route-9.rst, runs/route-10.rst). The RTL is unchanged.
 
-### Releases 1.0, 1.1 and 1.2
+### Releases 1.0 to 1.3
 
 Power is `check-power` at the typical corner on each release's routed SPEF, with the activity of
 the three bench runs, in mW, as the hand-off file `tbs_power.csv` holds it. Timing, spread, slew
@@ -145,28 +160,28 @@ and skew are sign-off's and `check-layout`'s on each release database, the gate-
 register arrivals, gate-enable slack and hold cells were measured afterwards on its release
 database with the scripts of release 1.2 (runs/release-1.2.rst, section 3).
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Commit and record | `a926ebc`, runs/release-1.0.rst | `2e3d56a`, runs/release-1.1.rst | `9ab3876`, runs/release-1.2.rst |
-| Clock group, idle / partial / full (mW) | 3.104 / 5.812 / 18.642 | 1.773 / 3.435 / 11.071 | 0.919 / 2.289 / 9.143 |
-| Sequential, idle / partial / full (mW) | 0.186 / 1.596 / 7.958 | 0.186 / 1.568 / 7.818 | 0.186 / 1.571 / 7.832 |
-| Combinational, idle / partial / full (mW) | 0.000 / 0.541 / 3.028 | 0.000 / 0.620 / 3.380 | 0.000 / 0.608 / 3.337 |
-| Macro (estimate), idle / partial / full (mW) | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 |
-| Leakage, idle / partial / full (mW) | 0.016 / 0.016 / 0.016 | 0.014 / 0.014 / 0.014 | 0.014 / 0.015 / 0.015 |
-| Total, idle / partial / full (mW) | 3.306 / 8.381 / 34.864 | 1.973 / 6.052 / 27.502 | 1.119 / 4.898 / 25.547 |
-| Standard cells, idle / full and partial / full | 11.1%, 26.9% | 8.8%, 25.3% | 5.5%, 22.0% |
-| Clock group at full load against release 1.0 |  | -40.6% | -51.0% |
-| Always-running tree, idle (mW) | 2.929 | 1.669 | 0.820 |
-| Setup, functional mode, slow corner (ns) | +0.224 | +0.097 | +0.419 |
-| Worst clock-gate enable, slow corner (ns) | +0.546 | +0.097 | +0.655 |
-| Hold, fast corner (ns) | +0.088 | +0.042 | +0.100 |
-| Latest / earliest `clk` register, slow (ns) | 4.195 / 2.484 | 4.120 / 3.766 | 3.131 / 2.833 |
-| Spread of `clk`, slow / typ / fast (ns) | 1.710 / 1.108 / 0.758 | 0.354 / 0.283 / 0.248 | 0.297 / 0.196 / 0.169 |
-| Clock-pin slew, typical corner (ps) | 130 | 87 | 116 |
-| Port-register skew, slow corner (ns) | 0.346 | 0.149 | 0.129 |
-| Standard-cell area (um2) | 876,849 | 823,489 | 834,934 |
-| Hold cells | 2,212 | 1,884 | 2,592 |
-| Clock buffers and delay cells | 3,340 (2,878 `sg13g2_buf_16`, 454 dummy loads) | 3,463 (2,240 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 904 `sg13g2_buf_2`, 4 delay cells) | 3,830 (1,978 `sg13g2_buf_8`, 228 `sg13g2_buf_4`, 1,418 `sg13g2_buf_2`, 1 `sg13g2_buf_16`, 205 delay cells) |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Commit and record | `a926ebc`, runs/release-1.0.rst | `2e3d56a`, runs/release-1.1.rst | `9ab3876`, runs/release-1.2.rst | `28cb2bb`, runs/release-1.3.rst |
+| Clock group, idle / partial / full (mW) | 3.104 / 5.812 / 18.642 | 1.773 / 3.435 / 11.071 | 0.919 / 2.289 / 9.143 | 1.498 / 2.793 / 9.273 |
+| Sequential, idle / partial / full (mW) | 0.186 / 1.596 / 7.958 | 0.186 / 1.568 / 7.818 | 0.186 / 1.571 / 7.832 | 0.261 / 1.559 / 7.538 |
+| Combinational, idle / partial / full (mW) | 0.000 / 0.541 / 3.028 | 0.000 / 0.620 / 3.380 | 0.000 / 0.608 / 3.337 | 0.000 / 0.631 / 3.507 |
+| Macro (estimate), idle / partial / full (mW) | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 | 0.000 / 0.415 / 5.219 | 0.000 / 0.416 / 5.218 |
+| Leakage, idle / partial / full (mW) | 0.016 / 0.016 / 0.016 | 0.014 / 0.014 / 0.014 | 0.014 / 0.015 / 0.015 | 0.013 / 0.014 / 0.014 |
+| Total, idle / partial / full (mW) | 3.306 / 8.381 / 34.864 | 1.973 / 6.052 / 27.502 | 1.119 / 4.898 / 25.547 | 1.772 / 5.412 / 25.549 |
+| Standard cells, idle / full and partial / full | 11.1%, 26.9% | 8.8%, 25.3% | 5.5%, 22.0% | 8.7%, 24.6% |
+| Clock group at full load against release 1.0 |  | -40.6% | -51.0% | -50.3% |
+| Always-running tree, idle (mW) | 2.929 | 1.669 | 0.820 | 1.403 |
+| Setup, functional mode, slow corner (ns) | +0.224 | +0.097 | +0.419 | +0.477 |
+| Worst clock-gate enable, slow corner (ns) | +0.546 | +0.097 | +0.655 | +0.640 |
+| Hold, fast corner (ns) | +0.088 | +0.042 | +0.100 | +0.087 |
+| Latest / earliest `clk` register, slow (ns) | 4.195 / 2.484 | 4.120 / 3.766 | 3.131 / 2.833 | 3.064 / 2.785 |
+| Spread of `clk`, slow / typ / fast (ns) | 1.710 / 1.108 / 0.758 | 0.354 / 0.283 / 0.248 | 0.297 / 0.196 / 0.169 | 0.279 / 0.181 / 0.131 |
+| Clock-pin slew, typical corner (ps) | 130 | 87 | 116 | 86 |
+| Port-register skew, slow corner (ns) | 0.346 | 0.149 | 0.129 | 0.156 |
+| Standard-cell area (um2) | 876,849 | 823,489 | 834,934 | 784,828 |
+| Hold cells | 2,212 | 1,884 | 2,592 | 1,140 |
+| Clock buffers and delay cells | 3,340 (2,878 `sg13g2_buf_16`, 454 dummy loads) | 3,463 (2,240 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 904 `sg13g2_buf_2`, 4 delay cells) | 3,830 (1,978 `sg13g2_buf_8`, 228 `sg13g2_buf_4`, 1,418 `sg13g2_buf_2`, 1 `sg13g2_buf_16`, 205 delay cells) | 3,282 (1,771 `sg13g2_buf_8`, 202 `sg13g2_buf_4`, 1,075 `sg13g2_buf_2`, 234 delay cells) |
 
 Every target of release 1.2 is met (runs/release-1.2.rst, Table 2). The Clock group fell by
 17.4% at full load and 48.1% at idle against release 1.1, the latest register by 0.99 ns, and
