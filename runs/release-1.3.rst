@@ -235,7 +235,7 @@ run.
    main rules: front end                    0               71
    main rules: back end                     0               82
    front end, devices, pads and seal        0               219
-   LU.c, LU.c1                              not finished    more than 287
+   LU.c, LU.c1                              not finished    more than 336
    =======================================  ==============  ==========
 
 Every finished deck's marker database (``.lyrdb``) holds no item, and the deck of front-end,

@@ -60,7 +60,7 @@ Open:
   that round, so route 15's balancing target stands 36 ps above its best round
   (runs/route-15.rst, section 4).
 - The kit's extra DRC decks ran on the release layout, and every deck that finished drew no
-  marker, but the deck of LU.c and LU.c1 had not finished after 287 minutes when the session
+  marker, but the deck of LU.c and LU.c1 had not finished after 336 minutes when the session
   ended, so those two rules are not checked on release 1.3 (runs/release-1.3.rst, section 6).
 - Release 1.3 carries 1,140 hold cells against the plan's budget of 1,100, with the scan hops (239 of
   150) and register-to-register paths (466 of 400) over it (`make hold-census` in the release clone,
