@@ -240,10 +240,10 @@ run.
 
 Every finished deck's marker database (``.lyrdb``) holds no item, and the deck of front-end,
 device, pad and seal rules logged 194 rules with ``0 error(s)``. The deck of LU.c and LU.c1 had
-not finished after 287 minutes, when this record was written, longer than on release 1.2 (215
-minutes of its own), because two sign-off runs, two hand-offs and the first clone's flow shared
-the machine with it. The session ends before it can finish, so LU.c and LU.c1 are not checked on
-release 1.3. They drew no marker on releases 1.0 to 1.2. The run is ``--only drc`` and signs
+not finished after 336 minutes and was stopped at the end of the session. It ran longer than on
+release 1.2 (215 minutes of its own) because two sign-off runs, two hand-offs and the first
+clone's flow shared the machine with it. LU.c and LU.c1 are therefore not checked on release
+1.3. They drew no marker on releases 1.0 to 1.2. The run is ``--only drc`` and signs
 nothing off. The command read the macros as black boxes and did not check density.
 
 7. Not run
